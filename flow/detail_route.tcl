@@ -13,17 +13,19 @@ if {![grt::have_routes]} {
 # DETAILED ROUTE
 set drc_report $reports/8_1_routed_drc.rpt
 set_routing_layers -signal Metal2-Metal5
-set route_args [list -output_drc $drc_report -drc_report_iter_step 5 -verbose 1]
+# The router's later passes gain little: on the first routed block it stood
+# at 247 violations after pass 4, 184 after pass 7 and 178 after pass 9, at
+# about five minutes a pass. It stops after pass 14, and what is left goes to
+# the routed ECO and to the sign-off's routing check.
+set route_args [list -output_drc $drc_report -drc_report_iter_step 5 -verbose 1 \
+  -droute_end_iter 15]
 set start [clock seconds]
 detailed_route {*}$route_args
 
 # ANTENNAS
-# Long routes can break the ratio again, and each repair costs another pass
-# of the router, so two rounds are allowed.
-for {set round 0} {$round < 2 && [check_antennas] > 0} {incr round} {
-  repair_antennas sg13g2_antennanp -ratio_margin 30
-  detailed_route {*}$route_args
-}
+# Diodes went in at global route. Violations left on the detailed wires are
+# repaired in the routed ECO, in the same incremental route as the timing
+# repair, since each round here would cost another pass of the router.
 check_antennas -report_file $reports/8_1_routed_antennas.txt
 set minutes [expr {([clock seconds] - $start) / 60.0}]
 

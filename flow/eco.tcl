@@ -34,10 +34,20 @@ foreach net [$block getNets] {
 # Filler and decap cells leave no room for new cells, so they are taken
 # out and placed again once the repair is legalized.
 remove_fillers
+
+# Antenna diodes for what the detailed wires still break. Their nets gain a
+# pin, so they are routed again below with the timing repair's nets.
+if {[check_antennas] > 0} {
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30 -allow_congestion
+}
+
 global_route -start_incremental
 repair_timing -setup -repair_tns 100 -max_passes 10 -skip_last_gasp
+# scan_en is left free for hold, so that shift paths are repaired too. A
+# margin of 0.03 ns covers the difference between this extraction and the
+# sign-off's.
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 0.02
+repair_timing -hold -hold_margin 0.03
 set_case_analysis 0 [get_ports scan_en]
 
 # LEGALIZATION
@@ -98,7 +108,7 @@ puts "ECO: [dict size $changed] nets routed again"
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/8_2_eco_congestion.rpt
 set drc_report $reports/8_2_eco_drc.rpt
 detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
-  -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
+  -output_drc $drc_report -drc_report_iter_step 5 -verbose 1 -droute_end_iter 15
 check_antennas -report_file $reports/8_2_eco_antennas.txt
 
 # SLACK BY CORNER
@@ -112,9 +122,15 @@ write_slack_report $reports/8_2_eco_timing.txt
 set handle [open $drc_report]
 set violations [regexp -all -line {^violation type:} [read $handle]]
 close $handle
+# The database is written with its violations, so that the final stages
+# and the sign-off run show every open item. The sign-off's routing check
+# fails on each one.
 if {$violations > 0} {
-  write_db [file rootname $::env(FLOW_OUTPUT)]_drc.odb
-  error "$violations routing violations remain after the ECO, see $drc_report"
+  puts "WARNING: $violations routing violations remain after the ECO, see $drc_report"
 }
+set report [open $reports/8_2_eco_summary.txt w]
+puts $report [format "drc_violations %d\nantenna_violations %d\nnets_rerouted %d" \
+  $violations [check_antennas] [dict size $changed]]
+close $report
 
 write_stage

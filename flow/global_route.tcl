@@ -38,8 +38,14 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 
 # Hold is repaired in the clock-tree stage and again on the routed database
 # with extracted parasitics. Here repair_timing -hold ran for over 15 minutes
-# on 235 endpoints without finishing one pass. Antennas are repaired after
-# detailed routing, where the wires are known.
+# on 235 endpoints without finishing one pass.
+
+# ANTENNAS
+# Diodes placed on the global routes cost no extra pass of the detailed
+# router, where each round of repair after routing reruns its first passes.
+# What is left after routing is repaired in the routed ECO.
+repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 30 -allow_congestion
+check_placement -verbose
 check_antennas -report_file $reports/7_2_groute_antennas.txt
 
 # SLACK BY CORNER

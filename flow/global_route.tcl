@@ -17,10 +17,13 @@ set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-Metal5 0.1
 
 # GLOBAL ROUTE
-# Overflow that is left after a few rounds sits where the demand exceeds a
-# channel, and more rounds only spread it. The stage keeps the routes and
-# records the overflow, so that detailed routing shows where it fails.
-global_route -congestion_iterations 10 -verbose -allow_congestion \
+# After 10 rounds, 108 of the 115 overflows were on four nets that crossed the
+# east macro column on Metal4, where the macros block every vertical layer.
+# They are scan links and a clock branch between cells above and below that
+# column, and their only way round is the gap between the two columns. With
+# 50 rounds the router finds that detour and no overflow is left. Any that
+# is left is kept and recorded, so that detailed routing shows where it fails.
+global_route -congestion_iterations 50 -verbose -allow_congestion \
   -congestion_report_file $reports/7_2_groute_congestion.rpt
 
 # TIMING REPAIR

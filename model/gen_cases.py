@@ -60,6 +60,7 @@ CMD_INTERLEAVE = 0x13    # a16 1 lets read data of different IDs interleave
 CMD_NO_MISSES = 0x14     # no miss since the last counter check
 CMD_MIN_WAITING = 0x15   # at least a32 packets taken whole and not yet output
 CMD_MAX_PENDING = 0x16   # at most a32 outputs still expected
+CMD_MISS_PAIR = 0x17     # a16 0 notes the hit and miss counters, 1 checks the pair since, a32 1 if its first misses
 
 # RESET TRIGGERS (a32[31:24]); a32[15:0] is the point, a32[23:16] extra cycles of length
 TRIGGER_CYCLES = 0
@@ -146,7 +147,8 @@ class Case:
         return bytes(self.rng.getrandbits(8) for _ in range(length))
 
     def packet(self, ctx_id, payload=None, kind="auto", crc_fail=False, gap=0, measure=False, length_delta=0,
-               sn_jump=1, ts_step=None, prefer=None, raw=None, out_length=None, ttl_change=False, uo_only=False):
+               sn_jump=1, ts_step=None, prefer=None, raw=None, out_length=None, ttl_change=False, uo_only=False,
+               cache_events=0):
         flow = self.flows.get(ctx_id)
         ctx = self.ctx[ctx_id]
         # A fill that ends in an AXI error leaves a line of zeros, and packets that are
@@ -204,8 +206,9 @@ class Case:
         tuser = ((declared & 0x7FF) << 14) | ctx_id
         self.words.append((REC_PACKET << 56) | (flags << 48) | ((gap & 0xFFFF) << 32) | tuser)
         self.words.append((len(data) << 48) | (out_length_total << 32) | feedback)
+        events = (result.events | cache_events) & 0xFFFF
         self.words.append((outcome << 56) | ((1 if result.feedback is not None else 0) << 48) |
-                          (result.comp_length << 40) | (header_octets << 32) | ((result.events & 0xFFFF) << 16))
+                          (result.comp_length << 40) | (header_octets << 32) | (events << 16))
         self.words += words_of(data)
         if outcome:
             self.words += words_of(result.output[:header_octets])
@@ -470,11 +473,15 @@ def case_misses():
         case.new_flow(ctx_id)
     case.cmd(CMD_DRAM_LATENCY, 20, 20)
     case.cmd(CMD_SOURCE, 0)
+    # Three IDs take turns in two ways, so the first packet of each pair misses and the second
+    # one joins its entry while the fill or the replay is still open.
     for delay in range(0, 48):
         ctx_id = trio[delay % 3]
+        case.cmd(CMD_MISS_PAIR, 0)
         case.packet(ctx_id, payload=case.payload(rng.randint(0, 7)))
         case.packet(ctx_id, payload=case.payload(rng.randint(0, 7)), gap=delay)
         case.cmd(CMD_SYNC)
+        case.cmd(CMD_MISS_PAIR, 1, 1)
     case.cmd(CMD_DRAM_LATENCY, 10, 60)
     case.cmd(CMD_SOURCE, 20)
 
@@ -543,6 +550,44 @@ def case_misses():
         case.packet(ctx_id)
     case.cmd(CMD_SYNC)
 
+    case.cmd(CMD_COUNTERS, 0, CHECKED_EVENTS)
+
+    # LRU replacement, one packet at a time in a few sets
+    case.cmd(CMD_MARK, 0, 9)
+    lru_sets = (0x20, 0x5B, 0xB6)
+    for cache_set in lru_sets:
+        trio = [id_in_set(tag, cache_set) for tag in (40, 41, 42)]
+        assert not any(ctx_id in case.ctx for ctx_id in trio)
+        for ctx_id in trio:
+            case.new_flow(ctx_id)
+    cache = CacheSim()
+    for cache_set in lru_sets:
+        x, y, z = (id_in_set(tag, cache_set) for tag in (40, 41, 42))
+        # Two new IDs fill both ways, whatever the set held, so the model starts from them.
+        for ctx_id in (x, y, x, z, x, y, z, z, y, x, y):
+            hit = cache.access(ctx_id)
+            events = (1 << ref.EV_HIT) if hit else (1 << ref.EV_MISS) | (1 << ref.EV_FILL)
+            case.packet(ctx_id, payload=case.payload(rng.randint(0, 7)), cache_events=events)
+            case.cmd(CMD_SYNC)
+            case.cmd(CMD_DELAY, 0, 20)
+    case.cmd(CMD_COUNTERS, 0, CHECKED_EVENTS | (1 << ref.EV_HIT) | (1 << ref.EV_MISS) | (1 << ref.EV_FILL))
+
+    # a second packet in each cycle around the end of the first one's miss
+    case.cmd(CMD_MARK, 0, 10)
+    trio = [id_in_set(tag, 0xC4) for tag in (20, 21, 22)]
+    assert not any(ctx_id in case.ctx for ctx_id in trio)
+    for ctx_id in trio:
+        case.new_flow(ctx_id)
+    case.cmd(CMD_DRAM_LATENCY, 20, 20)
+    case.cmd(CMD_SOURCE, 0)
+    for delay in range(40, 100):
+        ctx_id = trio[delay % 3]
+        case.cmd(CMD_MISS_PAIR, 0)
+        case.packet(ctx_id, payload=case.payload(rng.randint(0, 7)))
+        case.packet(ctx_id, payload=case.payload(rng.randint(0, 7)), gap=delay)
+        case.cmd(CMD_SYNC)
+        case.cmd(CMD_MISS_PAIR, 1, 1)
+    case.cmd(CMD_SYNC)
     case.cmd(CMD_COUNTERS, 0, CHECKED_EVENTS)
     case.final()
     return case

@@ -58,6 +58,7 @@ module aswan_rohcd_tb;
   localparam int CMD_NO_MISSES = 8'h14;
   localparam int CMD_MIN_WAITING = 8'h15;
   localparam int CMD_MAX_PENDING = 8'h16;
+  localparam int CMD_MISS_PAIR = 8'h17;
 
   localparam int TRIGGER_CYCLES = 0;
   localparam int TRIGGER_FILL = 1;
@@ -307,6 +308,7 @@ module aswan_rohcd_tb;
   int hdr_beat [MAX_PACKETS];
   int accept_cycle [MAX_PACKETS];
   int in_last_cycle [MAX_PACKETS];
+  int out_first_cycle [MAX_PACKETS];
   int out_next [MAX_PACKETS];
   int fb_next [MAX_PACKETS];
   int out_head [FLOWS];
@@ -401,6 +403,7 @@ module aswan_rohcd_tb;
     hdr_beat[packet] = comp_length > 0 ? (comp_length - 1) / 8 : 0;
     accept_cycle[packet] = -1;
     in_last_cycle[packet] = -1;
+    out_first_cycle[packet] = -1;
     out_next[packet] = -1;
     fb_next[packet] = -1;
     for (int beat = 0; beat < beats; beat++) begin
@@ -478,6 +481,7 @@ module aswan_rohcd_tb;
       return;
     end
     offset = pkt_off[packet];
+    out_first_cycle[packet] = out_start;
     w1 = case_mem[offset + 1];
     w2 = case_mem[offset + 2];
     actual = int'(w1[63:48]);
@@ -1420,8 +1424,71 @@ module aswan_rohcd_tb;
           fail($sformatf("%0d outputs still expected, at most %0d", pending_outputs, a32));
         end
       end
+      CMD_MISS_PAIR: miss_pair(a16, a32);
       default: fail($sformatf("unknown command %0d", opcode));
     endcase
+  endtask
+
+  // MISS PAIRS
+  // After the last R beat of a fill the entry writes its tag word and reads a descriptor and a
+  // cell before its replay starts, and the replayed job owes its update for eight more edges.
+  // A second packet of the ID taken less than PAIR_WINDOW cycles after that beat starts its
+  // lookup before the replay or at most four cycles behind it, while the entry is still open,
+  // so it must join the list and count as a miss, not as a hit.
+  localparam int PAIR_WINDOW = 8;
+  int fill_line [64];
+  int fill_end [int];
+
+  always @(posedge core_clk) begin
+    if (checking && m_axi_arvalid && m_axi_arready) begin
+      fill_line[m_axi_arid] = int'((m_axi_araddr - base_shadow) >> 5);
+    end
+    if (checking && m_axi_rvalid && m_axi_rready && m_axi_rlast) begin
+      fill_end[fill_line[m_axi_rid]] = cycle;
+    end
+  end
+
+  logic [31:0] pair_hits = '0;
+  logic [31:0] pair_misses = '0;
+  int pair_first = 0;
+
+  task automatic miss_pair(input int step, input logic [31:0] first_misses);
+    logic [31:0] hits;
+    logic [31:0] misses;
+    longint hit_delta;
+    longint miss_delta;
+    int second;
+    int flow;
+    int filled;
+    bit early;
+    if (step == 0) begin
+      reg_read(REG_COUNT + 12'(4 * EV_HIT), pair_hits);
+      reg_read(REG_COUNT + 12'(4 * EV_MISS), pair_misses);
+      pair_first = packets_pushed;
+      return;
+    end
+    second = pair_first + 1;
+    reg_read(REG_COUNT + 12'(4 * EV_HIT), hits);
+    reg_read(REG_COUNT + 12'(4 * EV_MISS), misses);
+    hit_delta = longint'(hits) - longint'(pair_hits);
+    miss_delta = longint'(misses) - longint'(pair_misses);
+    if (packets_pushed != pair_first + 2 || hit_delta + miss_delta != 2) begin
+      fail($sformatf("packet pair %0d: %0d hits and %0d misses counted for %0d packets", pair_first, hit_delta,
+                     miss_delta, packets_pushed - pair_first));
+      return;
+    end
+    flow = int'(case_mem[pkt_off[pair_first]][13:0]);
+    filled = fill_end.exists(flow) ? fill_end[flow] : -1;
+    early = accept_cycle[second] >= 0 && filled > accept_cycle[pair_first]
+            && accept_cycle[second] < filled + PAIR_WINDOW;
+    if (verbose) begin
+      $display("pair %0d: second taken at %0d, fill ended at %0d, first output at %0d, %0d misses", pair_first,
+               accept_cycle[second], filled, out_first_cycle[pair_first], miss_delta);
+    end
+    if (first_misses[0] && early && miss_delta != 2) begin
+      fail($sformatf("packet %0d of ID %0d taken %0d cycles after the fill for packet %0d, counted as a hit",
+                     second, flow, accept_cycle[second] - filled, pair_first));
+    end
   endtask
 
   // REGISTER MAP

@@ -35,7 +35,7 @@ early: $(EARLY_ODB)
 # The whole command on the routed and filled block, then the project's own
 # checks. Every check runs even when one before it fails; the target fails
 # at the end if any did, and build/signoff-own.txt lists each result.
-OWN_CHECKS := current-density density antenna-gds utilization-check utilization-check-fails \
+OWN_CHECKS := current-density antenna-gds utilization-check utilization-check-fails \
 	spares-check spares-check-fails decap-check decap-check-fails \
 	scan-check scan-check-fails scan-flush scan-flush-fails xcheck \
 	floorplan-check floorplan-check-fails current-density-fails

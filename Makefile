@@ -32,26 +32,29 @@ early: $(EARLY_ODB)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_ODB) --out build/signoff-early
 
 # SIGN-OFF
-# The whole command on the routed and filled block, then the project's own
-# checks. Every check runs even when one before it fails; the target fails
-# at the end if any did, and build/signoff-own.txt lists each result.
-OWN_CHECKS := current-density antenna-gds utilization-check utilization-check-fails \
+# The whole command on the routed and filled block, with the project's own
+# checks beside it. The current-density check reads the command's IR run, so
+# it comes last. Every check runs even when one before it fails; the target
+# fails at the end if any did, and build/signoff-own.txt lists each result.
+OWN_CHECKS := antenna-gds utilization-check utilization-check-fails \
 	spares-check spares-check-fails decap-check decap-check-fails \
 	scan-check scan-check-fails scan-flush scan-flush-fails xcheck \
 	floorplan-check floorplan-check-fails current-density-fails
+OWN_CHECK = if $(MAKE) --no-print-directory $(1) SCAN_CHECK_ODB=$(FINAL_ODB) FLOORPLAN_ODB=$(FINAL_ODB) \
+	  SPARES_CHECK_ODB=$(FINAL_ODB) DECAP_CHECK_ODB=$(FINAL_ODB) > build/own-$(1).log 2>&1; \
+	then echo "PASS $(1)" >> build/signoff-own.txt; \
+	else echo "FAIL $(1)" >> build/signoff-own.txt; status=1; fi
 
 signoff: gds views
 	rm -f build/signoff-own.txt
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) > build/signoff-run.log 2>&1 || status=1; \
-	tail -n 40 build/signoff-run.log; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) > build/signoff-run.log 2>&1 & run=$$!; \
 	for check in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check SCAN_CHECK_ODB=$(FINAL_ODB) FLOORPLAN_ODB=$(FINAL_ODB) \
-	      SPARES_CHECK_ODB=$(FINAL_ODB) DECAP_CHECK_ODB=$(FINAL_ODB) \
-	      > build/own-$$check.log 2>&1; \
-	  then echo "PASS $$check" >> build/signoff-own.txt; \
-	  else echo "FAIL $$check" >> build/signoff-own.txt; status=1; fi; \
+	  $(call OWN_CHECK,$$check); \
 	done; \
+	wait $$run || status=1; \
+	tail -n 40 build/signoff-run.log; \
+	$(call OWN_CHECK,current-density); \
 	cat build/signoff-own.txt; \
 	exit $$status
 

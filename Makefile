@@ -45,10 +45,13 @@ OWN_CHECK = if $(MAKE) --no-print-directory $(1) SCAN_CHECK_ODB=$(FINAL_ODB) FLO
 	then echo "PASS $(1)" >> build/signoff-own.txt; \
 	else echo "FAIL $(1)" >> build/signoff-own.txt; status=1; fi
 
+# SIGNOFF_ARGS=--record writes the run's main figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff: gds views
 	rm -f build/signoff-own.txt
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) > build/signoff-run.log 2>&1 & run=$$!; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) > build/signoff-run.log 2>&1 & run=$$!; \
 	for check in $(OWN_CHECKS); do \
 	  $(call OWN_CHECK,$$check); \
 	done; \

@@ -107,8 +107,7 @@ puts "ECO: [dict size $changed] nets routed again"
 # ROUTE
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/8_2_eco_congestion.rpt
 set drc_report $reports/8_2_eco_drc.rpt
-detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
-  -output_drc $drc_report -drc_report_iter_step 5 -verbose 1 -droute_end_iter 15
+detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1 -droute_end_iter 15
 check_antennas -report_file $reports/8_2_eco_antennas.txt
 
 # SLACK BY CORNER

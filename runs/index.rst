@@ -91,8 +91,17 @@ tree, and area is the standard-cell area after the stage.
      - as first-pass
      - not run
      - as first-pass
+   * - routed-pass
+     - frozen RTL (38abc11), clean clone
+     - detailed route; routed ECO rerun
+     - -0.240 (extracted, after ECO repair)
+     - not read
+     - +0.033 (ECO view, before its route)
+     - 0
+     - 10 after 15 passes
+     - see record
 
 Slack after the clock tree is at both corners; hold there is the worst of
 both. Records: :doc:`first-synthesis`, :doc:`placement-16`,
 :doc:`placement-links`, :doc:`routing-channel`, :doc:`clock-tree`,
-:doc:`first-pass`, :doc:`signoff-decap`.
+:doc:`first-pass`, :doc:`signoff-decap`, :doc:`routed-pass`.

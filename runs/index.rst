@@ -93,7 +93,7 @@ tree, and area is the standard-cell area after the stage.
      - as first-pass
    * - routed-pass
      - frozen RTL (38abc11), clean clone
-     - detailed route; routed ECO rerun
+     - detailed route; routed ECO stopped in its route (DRT-1010)
      - -0.240 (extracted, after ECO repair)
      - not read
      - +0.033 (ECO view, before its route)

@@ -16,16 +16,17 @@ The picture is the database after placement, spares and scan stitching of
 the run recorded in runs/first-pass.rst (160 um macro channels), drawn by
 `flow/layout_boxes.tcl` and `scripts/layout_picture.py`. The routed picture
 (`scripts/routed_picture.py` on the final GDS) is not drawn yet, because the
-routed ECO had not finished when this was written.
+routed ECO stopped in its detailed route (see below).
 
 ## Status
 
 The design is **not signed off**. RTL freeze is declared at commit 38abc11.
 The flow now runs from a clean clone through detailed routing
 (runs/routed-pass.rst): global routing leaves no overflow, and detailed
-routing leaves 10 violations after 15 passes. The routed ECO, the GDS with
-fill, the views and `make signoff` on the routed block were running when
-this was written, so their verdict is not recorded here. CI on commit
+routing leaves 10 violations after 15 passes. The routed ECO repairs setup
+and hold on its own extraction but then stops in its detailed route with
+DRT-1010 on 57 untouched nets, so the GDS with fill, the views and
+`make signoff` on the routed block have not run. CI on commit
 76952bb passed in 20 minutes at 4 threads, beside the routing run.
 
 | target | limit | measured | run |
@@ -43,7 +44,7 @@ this was written, so their verdict is not recorded here. CI on commit
 | decap | every row gap that can take one | 109,700 decap cells, no empty gap of 1.92 um or more | runs/first-pass.rst, `make decap-check` |
 | global route | no overflow | 0 (50 congestion rounds) | runs/routed-pass.rst |
 | detailed route | no violation | 10 shorts after 15 passes (94.8 minutes at 12 threads) | runs/routed-pass.rst; open |
-| antennas | none | 0 at global route; 48 nets on the detailed wires, 122 diodes placed by the ECO | runs/routed-pass.rst; open until the ECO's route is checked |
+| antennas | none | 0 at global route; 48 nets on the detailed wires, 122 diodes placed by the ECO | runs/routed-pass.rst; open |
 | setup, func slow | 0 ns | -0.240 ns, 3 endpoints (extracted, after the ECO's repair, before its route) | runs/routed-pass.rst; open |
 | hold | 0 ns | +0.033 ns after 63 hold buffers (extracted, same point) | runs/routed-pass.rst |
 | equivalence, netlist structure, crossings, gate-level bench (BIST run included) | sign-off | pass | runs/signoff-decap.rst, on the decap database |
@@ -52,10 +53,14 @@ this was written, so their verdict is not recorded here. CI on commit
 
 Open items, each with its figure in the runs records:
 
-- `make signoff` on the routed block has not reached its verdict: the
-  routed ECO was running, and the sign-off's DRC and LVS decks take about
-  two hours and one hour on this die. signoff/pending lists no item yet,
-  because no whole run has judged the routed block.
+- The routed ECO's detailed route stops with DRT-1010 (`Unsupported
+  non-orthogonal wire`) on 57 nets it did not touch, each a short diagonal
+  step of the routed wiring at an off-grid port or SRAM pin. Those nets'
+  wires must be destroyed and routed again with the touched ones.
+- `make signoff` on the routed block has not reached its verdict, since it
+  waits on the ECO; the sign-off's DRC and LVS decks take about two hours
+  and one hour on this die. signoff/pending lists no item yet, because no
+  whole run has judged the routed block.
 - Detailed routing leaves 10 shorts (Metal2 to Metal4) after 15 passes.
 - One branch of the BIST clock tree is driven from a buffer north of the
   feedback SRAM to leaves south of packet SRAM 6, so its route detours

@@ -108,8 +108,7 @@ on 57 nets that the ECO had not touched (54 on Metal2, 3 on Metal3). Each
 is a short diagonal step of the routed database's own wiring at an off-grid
 pin, such as the ports on the north and south edges (``m_axi_awid[3]`` from
 (402.72, 1828.68) to (403.2, 1829.1)) and the SRAMs' pins on their bottom
-edges (546.79). The router reads back what it wrote at those pins as a
-diagonal. The next step is to destroy those nets' wires with the touched
+edges (546.79). Where they come from was not read. The next step is to destroy those nets' wires with the touched
 ones, so that they are routed again from their guides.
 
 Not run because of that stop: the final database, the GDS with fill of the

@@ -105,11 +105,12 @@ run again. Before that stop it read its own extraction and repaired:
 The second ECO run repeated the repair and then stopped in the first pass
 of its detailed route with DRT-1010, ``Unsupported non-orthogonal wire``,
 on 57 nets that the ECO had not touched (54 on Metal2, 3 on Metal3). Each
-is a short diagonal step of the routed database's own wiring at an off-grid
-pin, such as the ports on the north and south edges (``m_axi_awid[3]`` from
-(402.72, 1828.68) to (403.2, 1829.1)) and the SRAMs' pins on their bottom
-edges (546.79). Where they come from was not read. The next step is to destroy those nets' wires with the touched
-ones, so that they are routed again from their guides.
+is a wire of the routed database whose ends differ in both x and y by a
+fraction of a micron or more, at an off-grid pin: the ports on the north
+and south edges (``m_axi_awid[3]`` from (402.72, 1828.68) to (403.2,
+1829.1)) and the SRAMs' pins on their bottom edges (y 546.79). Where they
+come from was not read. The next step is to destroy those nets' wires with
+the touched ones, so that they are routed again from their guides.
 
 Not run because of that stop: the final database, the GDS with fill of the
 routed block, the views on it and ``make signoff`` on the routed block. A sign-off trial on the unrouted decap database with fill

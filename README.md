@@ -54,8 +54,8 @@ DRT-1010 on 57 untouched nets, so the GDS with fill, the views and
 Open items, each with its figure in the runs records:
 
 - The routed ECO's detailed route stops with DRT-1010 (`Unsupported
-  non-orthogonal wire`) on 57 nets it did not touch, each a short diagonal
-  step of the routed wiring at an off-grid port or SRAM pin. Those nets'
+  non-orthogonal wire`) on 57 nets it did not touch, each a wire that is not
+  orthogonal at an off-grid port or SRAM pin. Those nets'
   wires must be destroyed and routed again with the touched ones.
 - `make signoff` on the routed block has not reached its verdict, since it
   waits on the ECO; the sign-off's DRC and LVS decks take about two hours

@@ -27,13 +27,14 @@ routing leaves 10 violations after 15 passes. The routed ECO repairs setup
 and hold on its own extraction but then stops in its detailed route with
 DRT-1010 on 57 untouched nets, so the GDS with fill, the views and
 `make signoff` on the routed block have not run. CI on commit
-76952bb passed in 20 minutes at 4 threads, beside the routing run.
+6e2151f passed in 23 minutes at 4 threads, beside the routed ECO (the later
+commits change only documents).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | hit throughput | at most 8.0 cycles per packet | 8.0 | bench `+test=throughput`, signoff bench in CI on commit b927b35 |
 | hit latency | at most 14 cycles | 10 | bench `+test=latency`, same run |
-| bench runs | all pass | 12 of 12 | signoff bench, CI on commit 76952bb |
+| bench runs | all pass | 12 of 12 | signoff bench, CI on commit 6e2151f |
 | mutants | 85% of 30, 70% of 20 | 26 of 30 (86.7%), 16 of 20 (80%) | signoff mutants on the bench of commit 91ad85f |
 | coverage | 90% lines and branches | 99.5% lines, 99.1% branches | signoff coverage, same run |
 | four-state outputs after reset | none unknown | 0 over 1,508 cycles | `tests/xcheck.sh`, CI on commit b927b35 |

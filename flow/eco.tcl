@@ -96,82 +96,33 @@ foreach net [$block getNets] {
     dict set changed $name $net
   }
 }
-# TRUNCATED PIN ACCESS
-# The detailed router writes a segment that ends exactly on an off-grid
-# port or SRAM pin with an extension of 0. When it reads such a wire back
-# into a repair region, it joins that segment with a perpendicular one at
-# its other end and stops with DRT-1010 (non-orthogonal wire): 57 nets
-# that the repair had not touched stopped the first routed ECO this way
-# (runs/routed-pass.rst). Every net with such a pair loses its wires too and
-# is routed again from its global-route guides.
-proc truncated_corner_nets {block} {
-  set found {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL"} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set segments {}
-    set previous {}
-    set previous_ext 0
-    while {1} {
-      set op [$decoder next]
-      if {$op == $odb::dbWireDecoder_END_DECODE} break
-      if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
-                  $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
-        set previous {}
-      } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
-        set point [lrange [$decoder getPoint] 0 1]
-        set ext [expr {$op == $odb::dbWireDecoder_POINT_EXT}]
-        if {$previous ne {}} {
-          lappend segments [list {*}$previous {*}$point [expr {$previous_ext || $ext}]]
-        }
-        set previous $point
-        set previous_ext $ext
-      }
-    }
-    set hit 0
-    foreach s $segments {
-      lassign $s x1 y1 x2 y2 ext
-      if {!$ext} continue
-      foreach t $segments {
-        lassign $t tx1 ty1 tx2 ty2
-        if {$t eq $s || ($tx1 == $tx2) == ($x1 == $x2)} continue
-        foreach {px py} [list $x1 $y1 $x2 $y2] {
-          if {($tx1 == $px && $ty1 == $py) || ($tx2 == $px && $ty2 == $py)} {
-            set hit 1
-          }
-        }
-        if {$hit} break
-      }
-      if {$hit} break
-    }
-    if {$hit} {
-      lappend found $net
-    }
-  }
-  return $found
-}
-set truncated [truncated_corner_nets $block]
-foreach net $truncated {
-  dict set changed [$net getName] $net
-}
-puts "ECO: [llength $truncated] nets with truncated pin access routed again"
-
-dict for {name net} $changed {
+# ROUTING FROM THE GUIDES
+# Every signal and clock net loses its wires and is routed again from its
+# global-route guides, the changed nets from their new ones. The detailed
+# router could not take the routed wires back: it stopped with DRT-1010
+# (non-orthogonal wire) on nets whose segments end exactly on an off-grid
+# port or SRAM pin (extension 0), once on 57 nets and, with those nets
+# rerouted, again on two clock nets; and with the other wires kept its first
+# pass counted 308,798 violations at 30%, against 7,150 at that point of a
+# route from the guides (runs/routed-pass.rst).
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr rerouted
   }
 }
-puts "ECO: [dict size $changed] nets routed again"
+puts "ECO: [dict size $changed] nets changed, $rerouted nets routed again from their guides"
 
 # ROUTE
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/8_2_eco_congestion.rpt
 set drc_report $reports/8_2_eco_drc.rpt
+set start [clock seconds]
 detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1 -droute_end_iter 15
 check_antennas -report_file $reports/8_2_eco_antennas.txt
+set minutes [expr {([clock seconds] - $start) / 60.0}]
 
 # SLACK BY CORNER
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -191,8 +142,8 @@ if {$violations > 0} {
   puts "WARNING: $violations routing violations remain after the ECO, see $drc_report"
 }
 set report [open $reports/8_2_eco_summary.txt w]
-puts $report [format "drc_violations %d\nantenna_violations %d\nnets_rerouted %d\nnets_truncated_access %d" \
-  $violations [check_antennas] [dict size $changed] [llength $truncated]]
+puts $report [format "drc_violations %d\nantenna_violations %d\nnets_changed %d\nnets_rerouted %d\nroute_minutes %.1f" \
+  $violations [check_antennas] [dict size $changed] $rerouted $minutes]
 close $report
 
 write_stage

@@ -104,13 +104,26 @@ run again. Before that stop it read its own extraction and repaired:
 
 The second ECO run repeated the repair and then stopped in the first pass
 of its detailed route with DRT-1010, ``Unsupported non-orthogonal wire``,
-on 57 nets that the ECO had not touched (54 on Metal2, 3 on Metal3). Each
-is a wire of the routed database whose ends differ in both x and y by a
-fraction of a micron or more, at an off-grid pin: the ports on the north
-and south edges (``m_axi_awid[3]`` from (402.72, 1828.68) to (403.2,
-1829.1)) and the SRAMs' pins on their bottom edges (y 546.79). Where they
-come from was not read. The next step is to destroy those nets' wires with
-the touched ones, so that they are routed again from their guides.
+on 57 nets that the ECO had not touched (54 on Metal2, 3 on Metal3), at
+off-grid pins: the ports on the north and south edges (``m_axi_awid[3]``
+from (402.72, 1828.68) to (403.2, 1829.1)) and the SRAMs' pins on their
+bottom edges (y 546.79). The routed database itself holds no diagonal
+segment: a decode of every signal net's wire in ``8_1_routed.odb`` found
+none. Each of the 57 nets has a segment that the detailed router wrote with
+an extension of 0 (it ends exactly on the pin) beside a perpendicular
+segment that shares an end with it; the reported wire runs from the far end
+of one to the far end of the other, so the router joins the two when it
+reads them back. 3,372 signal nets have such an end and 3,170 such a pair.
+
+The third ECO run (commit fa0dc3e) destroyed the wires of the 3,175 signal
+nets with such a pair as well as those of the 284 changed nets. Its route
+stopped again with DRT-1010, now on two clock nets
+(``clknet_4_10_0_core_clk_regs``, ``clknet_4_15_0_core_clk_regs``), which
+that rule had left out, and its first pass counted 308,798 violations at
+30% of the die against 7,150 at that point of the route from the guides:
+the router does not work from the kept wires. The ECO now (commit 5e9f755)
+destroys every signal and clock wire and routes the whole block again from
+the guides, the changed nets from the global router's new ones.
 
 Not run because of that stop: the final database, the GDS with fill of the
 routed block, the views on it and ``make signoff`` on the routed block. A sign-off trial on the unrouted decap database with fill

@@ -78,6 +78,8 @@ $(FINAL_DIR)/klayout.lyt: $(FINAL_DEF)
 	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	    $$(for sram in $(FINAL_SRAMS); do echo $(SRAM_DIR)/lef/$$sram.lef; done)
 
+# Wires that end on an SRAM pin with steps shorter than their half width are
+# read as one polygon (KLayout's "Joining path" warning), with the same shape.
 $(MERGED_GDS): $(FINAL_DEF) $(FINAL_DIR)/klayout.lyt
 	GDS_ALLOW_EMPTY='RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
 	klayout -zz -rd design_name=aswan_rohcd -rd in_def=$(FINAL_DEF) \
@@ -85,7 +87,7 @@ $(MERGED_GDS): $(FINAL_DEF) $(FINAL_DIR)/klayout.lyt
 	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FINAL_DIR)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/logs/stream.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/logs/stream.log; exit 1; }
-	! grep -i "warning" $(FLOW_BUILD)/logs/stream.log | grep -v "No mapping for .*BL\|Matches GDS_ALLOW_EMPTY"
+	! grep -i "warning" $(FLOW_BUILD)/logs/stream.log | grep -v "No mapping for .*BL\|Matches GDS_ALLOW_EMPTY\|Joining path .* short-edged"
 
 $(FINAL_GDS): $(MERGED_GDS) $(FINAL_DEF) $(FLOW_BUILD)/stamps/fill.sha
 	$(PYTHON_EXE) scripts/fill.py $(MERGED_GDS) $(FINAL_DEF) $@ > $(FLOW_BUILD)/logs/fill.log

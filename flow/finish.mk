@@ -79,7 +79,8 @@ $(FINAL_DIR)/klayout.lyt: $(FINAL_DEF)
 	    $$(for sram in $(FINAL_SRAMS); do echo $(SRAM_DIR)/lef/$$sram.lef; done)
 
 # Wires that end on an SRAM pin with steps shorter than their half width are
-# read as one polygon (KLayout's "Joining path" warning), with the same shape.
+# read as one polygon (KLayout's "Joining path" warning). The sign-off's DRC
+# and LVS judge the streamed shapes.
 $(MERGED_GDS): $(FINAL_DEF) $(FINAL_DIR)/klayout.lyt
 	GDS_ALLOW_EMPTY='RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
 	klayout -zz -rd design_name=aswan_rohcd -rd in_def=$(FINAL_DEF) \

@@ -43,12 +43,16 @@ source flow/constraints/scan_ports.sdc
 scan_port_delays $core $fabric 10.0
 
 # RESETS
-set_input_delay {*}$core 0.0 [get_ports {core_rst_n por_rst_n}]
-set_input_delay {*}$fabric 0.0 [get_ports fabric_rst_n]
+# The tester holds every reset inactive while it shifts, since in test mode
+# the reset ports reach the registers directly and would clear the chains.
+set_case_analysis 1 [get_ports {core_rst_n por_rst_n fabric_rst_n}]
 
-# Test mode takes the resets straight to the registers. They still assert
-# asynchronously, so each port is bounded to one core period.
-set_max_delay -ignore_clock_latency 8.333 -from [get_ports {core_rst_n por_rst_n fabric_rst_n}]
-
-# A reset that is asynchronous to its clock has no hold relation.
-set_false_path -hold -from [get_ports {core_rst_n por_rst_n fabric_rst_n}]
+# CLOCK CROSSINGS
+# No chain crosses between the domains, and the synchronizers and bridge
+# registers take their scan input while scan enable is high, so the
+# functional crossings are bounded as in the functional mode and have no
+# hold relation.
+set_max_delay -ignore_clock_latency 8.333 -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_max_delay -ignore_clock_latency 8.333 -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]

@@ -42,12 +42,15 @@ if {[check_antennas] > 0} {
 }
 
 global_route -start_incremental
+
+# Routed wires overload drivers that the global routes did not, so slew and
+# capacitance are repaired on the extraction first.
+repair_design
 repair_timing -setup -repair_tns 100 -max_passes 10 -skip_last_gasp
-# scan_en is left free for hold, so that shift paths are repaired too. A
-# margin of 0.03 ns covers the difference between this extraction and the
-# sign-off's.
+# scan_en is left free for hold, so that shift paths are repaired too. The
+# route that follows moved hold by up to 0.045 ns, so the margin is 0.06 ns.
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 0.03
+repair_timing -hold -hold_margin 0.06
 set_case_analysis 0 [get_ports scan_en]
 
 # LEGALIZATION
@@ -124,6 +127,10 @@ detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1 -drout
 check_antennas -report_file $reports/8_2_eco_antennas.txt
 set minutes [expr {([clock seconds] - $start) / 60.0}]
 
+# The extraction drops the router's minimum-area patches from the wires, so
+# the database is written before it.
+write_stage
+
 # SLACK BY CORNER
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set spef $::env(FLOW_BUILD)/8_2_eco.spef
@@ -145,5 +152,3 @@ set report [open $reports/8_2_eco_summary.txt w]
 puts $report [format "drc_violations %d\nantenna_violations %d\nnets_changed %d\nnets_rerouted %d\nroute_minutes %.1f" \
   $violations [check_antennas] [dict size $changed] $rerouted $minutes]
 close $report
-
-write_stage

@@ -69,7 +69,10 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+# Decap goes back into every gap before the fill cells, under its own name,
+# so that the fill step places no decap.
+filler_placement -prefix DECAP_ECO_ {sg13g2_decap_8 sg13g2_decap_4}
+filler_placement -prefix FILLER_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 
 # CHANGED NETS

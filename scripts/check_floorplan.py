@@ -271,9 +271,25 @@ def main(path):
            f"{summary}; {sum(plan.values())} chains of at most {CHAIN_LENGTH} needed, {CHAINS} ports")
 
     # Chains, once stitched: from each scan_in port through SCD pins to a scan_out port.
+    # Hold repair may put buffers or delay cells into a scan link, so the
+    # trace passes through any cell with one input A and one output X.
+    def scan_load(net, depth=0):
+        if net is None or depth > 16:
+            return None
+        loads = [iterm for iterm in net.getITerms() if iterm.getMTerm().getName() == "SCD"]
+        if loads:
+            return loads[0]
+        for iterm in net.getITerms():
+            inst = iterm.getInst()
+            if (iterm.getMTerm().getName() == "A" and inst.findITerm("X") is not None
+                    and len(inst.getMaster().getMTerms()) <= 5):
+                load = scan_load(inst.findITerm("X").getNet(), depth + 1)
+                if load is not None:
+                    return load
+        return None
+
     scan_ins = [bterm for bterm in block.getBTerms() if re.fullmatch(r"scan_in\[\d+\]", bterm.getName())]
-    stitched = [bterm for bterm in scan_ins if bterm.getNet() is not None and any(
-        iterm.getMTerm().getName() == "SCD" for iterm in bterm.getNet().getITerms())]
+    stitched = [bterm for bterm in scan_ins if scan_load(bterm.getNet()) is not None]
     if not stitched:
         print("INFO scan chains: not stitched yet, lengths not checked")
         return
@@ -283,10 +299,10 @@ def main(path):
         length = 0
         seen = set()
         while True:
-            loads = [iterm for iterm in net.getITerms() if iterm.getMTerm().getName() == "SCD"]
-            if not loads or loads[0].getInst().getName() in seen:
+            load = scan_load(net)
+            if load is None or load.getInst().getName() in seen:
                 break
-            inst = loads[0].getInst()
+            inst = load.getInst()
             seen.add(inst.getName())
             length += 1
             net = inst.findITerm("Q").getNet()

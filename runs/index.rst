@@ -100,8 +100,18 @@ tree, and area is the standard-cell area after the stage.
      - 0
      - 10 after 15 passes
      - see record
+   * - routed-signoff
+     - frozen RTL (38abc11), clean clone, commit 47a7583
+     - whole sign-off on the routed, filled block (SIGNOFF FAIL)
+     - -0.729 (sign-off)
+     - -32.9 (sign-off)
+     - -0.010 (fast, sign-off)
+     - 0
+     - 6 shorts after the ECO's route, 91,614 deck markers
+     - 1,607,136 placed (sign-off)
 
 Slack after the clock tree is at both corners; hold there is the worst of
 both. Records: :doc:`first-synthesis`, :doc:`placement-16`,
 :doc:`placement-links`, :doc:`routing-channel`, :doc:`clock-tree`,
-:doc:`first-pass`, :doc:`signoff-decap`, :doc:`routed-pass`.
+:doc:`first-pass`, :doc:`signoff-decap`, :doc:`routed-pass`,
+:doc:`routed-signoff`.

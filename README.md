@@ -10,67 +10,78 @@ a 64-bit AXI4-Stream. O-mode feedback leaves on a 32-bit valid/ready port, and
 an AHB-Lite slave on the fabric clock carries configuration, counters and the
 memory BIST. The block has eleven SRAM macros.
 
-![Placed block: SRAMs in blue, standard cells in green, the keep-out in red](doc/images/placed.png)
+![Routed block: Metal2 to Metal5 and TopMetal1, fill left out](doc/images/routed.png)
 
-The picture is the database after placement, spares and scan stitching of
-the run recorded in runs/first-pass.rst (160 um macro channels), drawn by
-`flow/layout_boxes.tcl` and `scripts/layout_picture.py`. The routed picture
-(`scripts/routed_picture.py` on the final GDS) is not drawn yet, because the
-routed ECO stopped in its detailed route (see below).
+The picture is the merged GDS of the routed block before fill, from the run
+recorded in runs/routed-signoff.rst, drawn by `scripts/routed_picture.py`.
+The SRAMs lie in two columns and along the north and south edges, the
+standard cells between them, and the keep-out is the empty southwest corner.
 
 ## Status
 
 The design is **not signed off**. RTL freeze is declared at commit 38abc11.
-The flow now runs from a clean clone through detailed routing
-(runs/routed-pass.rst): global routing leaves no overflow, and detailed
-routing leaves 10 violations after 15 passes. The routed ECO repairs setup
-and hold on its own extraction but then stops in its detailed route with
-DRT-1010 on 57 untouched nets, so the GDS with fill, the views and
-`make signoff` on the routed block have not run. CI on commit
-6e2151f passed in 23 minutes at 4 threads, beside the routed ECO (the later
-commits change only documents).
+`make signoff` ran from a clean clone at commit 47a7583 to its verdict on
+the routed, filled block (runs/routed-signoff.rst): `SIGNOFF FAIL`, with 21
+checks passed and rtl, routing, antenna, drc, lvs, slack, clocks and
+electrical failed. Every failed item is listed in signoff/pending with its
+figure and cause. CI on commit 3c82c92 passed in a clean clone in 21 minutes at 6
+threads. The later commits change only documents.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| hit throughput | at most 8.0 cycles per packet | 8.0 | bench `+test=throughput`, signoff bench in CI on commit b927b35 |
-| hit latency | at most 14 cycles | 10 | bench `+test=latency`, same run |
-| bench runs | all pass | 12 of 12 | signoff bench, CI on commit 6e2151f |
-| mutants | 85% of 30, 70% of 20 | 26 of 30 (86.7%), 16 of 20 (80%) | signoff mutants on the bench of commit 91ad85f |
-| coverage | 90% lines and branches | 99.5% lines, 99.1% branches | signoff coverage, same run |
-| four-state outputs after reset | none unknown | 0 over 1,508 cycles | `tests/xcheck.sh`, CI on commit b927b35 |
-| cells | about 32,000 placed (estimate), at most 96,000 synthesized | 79,593 synthesized (77,254 without buffers), 91,204 placed | runs/placement-links.rst; estimate missed |
-| outline | 3:2 at 53% | 2744.16 x 1829.52 um at 52.88% | runs/placement-links.rst |
-| scan | chains of at most 400 flops, flushed in simulation | 32 chains, longest 382; flush passes on the decap-stage netlist | runs/first-pass.rst, `make scan-check scan-flush` |
-| spares | 2% of cell area, every cell within 150 um | 2.01% in 140 groups, worst 124.3 um | runs/first-pass.rst, `make spares-check` |
-| decap | every row gap that can take one | 109,700 decap cells, no empty gap of 1.92 um or more | runs/first-pass.rst, `make decap-check` |
+| hit throughput | at most 8.0 cycles per packet | 8.0 | signoff bench, routed-signoff run (47a7583) |
+| hit latency | at most 14 cycles | 10 | same run |
+| bench runs | all pass | 16 of 16 items | same run |
+| mutants | 85% of 30, 70% of 20 | 26 of 30 (86.7%), 16 of 20 (80%) | same run |
+| coverage | 90% lines and branches | 99.5% lines, 99.1% branches | same run |
+| four-state outputs after reset | none unknown | pass | `make xcheck`, same run |
+| cells | about 32,000 placed (estimate), at most 96,000 synthesized | 79,593 synthesized, 91,193 placed | same run; estimate missed |
+| outline | 3:2 at 53% | 2744.16 x 1829.52 um at 58.97% after placement | same run, utilization check; open |
+| scan | chains of at most 400 flops, flushed in simulation | 32 chains, longest 382; flush passes on the final netlist | same run, own checks |
+| spares | 2% of cell area, every cell within 150 um | pass | same run, own checks |
+| decap | every row gap that can take one | 109,365 decap cells, no empty gap, but named as fillers by the ECO | same run; fixed in the ECO, not rerun |
 | global route | no overflow | 0 (50 congestion rounds) | runs/routed-pass.rst |
-| detailed route | no violation | 10 shorts after 15 passes (94.8 minutes at 12 threads) | runs/routed-pass.rst; open |
-| antennas | none | 0 at global route; 48 nets on the detailed wires, 122 diodes placed by the ECO | runs/routed-pass.rst; open |
-| setup, func slow | 0 ns | -0.240 ns, 3 endpoints (extracted, after the ECO's repair, before its route) | runs/routed-pass.rst; open |
-| hold | 0 ns | +0.033 ns after 63 hold buffers (extracted, same point) | runs/routed-pass.rst |
-| equivalence, netlist structure, crossings, gate-level bench (BIST run included) | sign-off | pass | runs/signoff-decap.rst, on the decap database |
-| kit DRC deck with fill | no marker | 0 markers, density included (unrouted decap database, 7,046 s) | runs/routed-pass.rst; routed GDS not judged yet |
-| timing at sign-off, power, IR drop, LVS on the routed block | specification | not finished | |
+| detailed route | no violation | 6 shorts to VDD and VSS, 8 spacing, 19,285 minimum area (patches lost) | same run; open |
+| antennas | none on the final GDS | 46 nets (worst ratio 297), strict deck 402 markers | same run; open |
+| setup, slow | 0 ns | -0.729 ns, 215 endpoints (func and mbist) | same run; open |
+| hold, fast | 0 ns | -0.010 ns, 2 endpoints (func and mbist); shift -0.277 ns after the shift constraints' fix | same run and a timing rerun on its database; open |
+| clock and signal edges | Liberty and the clock limit | 6 clock pins at 497 ps, 410 slew and 205 capacitance misses | same run; open |
+| static IR drop | 2% per rail | 0.81% (9.72 mV) | same run |
+| power, workload | recorded | 123.0 mW | same run |
+| grid current density | under 70% of the LEF's DC limits | 84.6% on 8 Metal1 rail segments | same run, own check; open |
+| DRC with fill | no marker | 91,614 (minimum area, density under 35% on Metal2 to Metal5) | same run, 6,936 s; open |
+| LVS | clean | only the router's 6 shorts, no open | same run; open |
+| equivalence, structure, crossings, gate-level bench (BIST run included) | sign-off | pass | same run |
+| RTL against the final netlist | sign-off | 13 outputs and 4,364 registers differ, 757 RTL registers unmatched | same run; open |
 
 Open items, each with its figure in the runs records:
 
-- The routed ECO's detailed route stops with DRT-1010 (`Unsupported
-  non-orthogonal wire`) on 57 nets it did not touch, each a wire that is not
-  orthogonal at an off-grid port or SRAM pin. Those nets'
-  wires must be destroyed and routed again with the touched ones.
-- `make signoff` on the routed block has not reached its verdict, since it
-  waits on the ECO; the sign-off's DRC and LVS decks take about two hours
-  and one hour on this die. signoff/pending lists no item yet, because no
-  whole run has judged the routed block.
-- Detailed routing leaves 10 shorts (Metal2 to Metal4) after 15 passes.
-- One branch of the BIST clock tree is driven from a buffer north of the
-  feedback SRAM to leaves south of packet SRAM 6, so its route detours
-  through the column gap and its 0.9 ns of extra latency shows as hold
-  misses on the packet buffer's scan inputs, which the ECO pads with hold
-  buffers. The tree must place that buffer with its sinks.
-- Setup at the slow corner misses by 0.240 ns on three endpoints in the
-  decoder and the cache after the ECO's repair.
-- Placed cells are 91,204 against the 32,000 of the estimate.
+- The ECO destroys every wire and routes the block again, because the
+  detailed router cannot work from kept wires here (DRT-1010 on its own
+  zero-extension pin segments, and 40 times the first-pass violations with
+  the rest kept). Each repair round therefore costs a full detailed route
+  of about 90 minutes at 12 threads and can make new antenna misses.
+- The ECO wrote its database after the extraction, which lost the router's
+  patches (the minimum-area misses). Since the run, it writes first, runs
+  repair_design, uses a hold margin of 0.06 ns and puts decap back under
+  its own name. These changes have not run in a full ECO.
+- Fill leaves Metal2 to Metal5 under the kit's global density of 35% on the
+  routed block, and under 25% in some 800 um windows.
+- Setup misses by 0.729 ns at sign-off against 0.341 ns on the ECO's own
+  nominal extraction. The sign-off's slow corner takes RC at 1.12 times,
+  so the repair needs that margin or that scaling.
+- The final netlist does not match the RTL in the sign-off's rtl check
+  (757 RTL registers without a partner, state recoded into more bits),
+  while equivalence to the synthesized netlist and the gate-level bench
+  pass. The cause is not settled.
+- The clock tree leaves some buffers far from their sinks, where the macros
+  displaced them. One BIST branch detours round the feedback SRAM (0.9 ns
+  of latency), and one leaf of `u_ingress/pb_write_data` reaches 497 ps
+  edges, behind which `scan_in[30]` misses hold in shift.
+- 8 Metal1 rail segments near (1,000, 449.82) um carry 84.6% of their DC
+  limit.
+- Placed cells are 91,193 against the 32,000 of the estimate, and
+  utilization after placement is 58.97% against 53%.
 - The power grid has Metal5 feed bars along the north and south edges
   joined to every TopMetal1 strap, but no Metal5 mesh over the rows, because
   pdngen stopped with PDN-0179 on every stack from Metal1 to TopMetal1 beside
@@ -83,8 +94,9 @@ Open items, each with its figure in the runs records:
   gate's scan enable, an extra dirty-bit write, the lost-line flag on a fill
   that already writes zeros, the decoder's bad-type flag (bad types never
   reach it) and one idle term covered by the others.
-- The hand-off views (`make views`) have been built only on a placed
-  database, where they carry no routed parasitics.
+- runs/signoff.csv holds the figures of the run at 47a7583. The shift
+  constraints changed after it, so the next run's slack figures will move
+  and must be recorded again.
 
 ## Layout of the repository
 
@@ -127,6 +139,8 @@ floorplan) and the current-density check after the sign-off's IR run, each
 with its seen-to-fail case; `build/signoff-own.txt` lists their results.
 `make signoff SIGNOFF_ARGS=--record` also writes the run's figures to
 runs/signoff.csv. Stages can be built one at a time: `make place`, `stitch`,
-`cts`, `groute`, `decap`, `droute`, `eco`, `gds`, `views`. Other targets:
+`cts`, `groute`, `decap`, `droute`, `eco`, `gds`, `views`. At 12 threads
+the detailed route and the ECO's route take about 90 minutes each and the
+sign-off run about two hours, most of it in the kit's DRC deck. Other targets:
 `make model` (Murphi models, outside CI), `make place-timing` (slack of the
 placed block in every mode).

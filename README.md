@@ -14,8 +14,9 @@ memory BIST. The block has eleven SRAM macros.
 
 The picture is the merged GDS of the routed block before fill, from the run
 recorded in runs/routed-signoff.rst, drawn by `scripts/routed_picture.py`.
-The SRAMs lie in two columns and along the north and south edges, the
-standard cells between them, and the keep-out is the empty southwest corner.
+The vertical stripes are the TopMetal1 straps, the SRAMs show as the
+regular blocks of their Metal4 pins and grid, and the signal routing on
+Metal2 and Metal3 fills the cell area between them.
 
 ## Status
 

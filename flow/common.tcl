@@ -187,9 +187,43 @@ proc write_slack_report {file} {
   report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end >> $file
 }
 
+# The platform's layer RC is nominal, while the sign-off's slow corner takes
+# RC 12% above nominal and its fast corner 12% below. Every estimate before
+# routing uses the same scaling, so that repair sees the sign-off's corners.
+set rc_scale {slow 1.12 fast 0.88}
+
 proc set_layer_parasitics {} {
-  global platform_dir
-  source $platform_dir/setRC.tcl
+  global platform_dir rc_scale
+  rename ::set_layer_rc ::nominal_set_layer_rc
+  rename ::set_wire_rc ::nominal_set_wire_rc
+  foreach {corner scale} $rc_scale {
+    set ::rc_corner $corner
+    set ::rc_factor $scale
+    proc ::set_layer_rc {args} {
+      ::nominal_set_layer_rc {*}[scaled_rc $args] -corner $::rc_corner
+    }
+    proc ::set_wire_rc {args} {
+      ::nominal_set_wire_rc {*}[scaled_rc $args] -corner $::rc_corner
+    }
+    source $platform_dir/setRC.tcl
+  }
+  rename ::set_layer_rc {}
+  rename ::set_wire_rc {}
+  rename ::nominal_set_layer_rc ::set_layer_rc
+  rename ::nominal_set_wire_rc ::set_wire_rc
+}
+
+proc scaled_rc {arguments} {
+  set scaled {}
+  set scale_next 0
+  foreach word $arguments {
+    if {$scale_next} {
+      set word [expr {$word * $::rc_factor}]
+    }
+    set scale_next [expr {$word in {-resistance -capacitance}}]
+    lappend scaled $word
+  }
+  return $scaled
 }
 
 # Cells added by a stage (tree, hold and repair buffers, spares) get their

@@ -20,6 +20,77 @@ clock_tree_synthesis \
   -repair_clock_nets \
   -dont_use_dummy_load
 
+# TREE BUFFERS BY THEIR SINKS
+# Where the tree builder put a buffer over a macro, legalization moved it to
+# the nearest free row, up to 600 um from its sinks and across the macro
+# (497 ps edges on one leaf, 0.9 ns of extra latency on a BIST branch).
+# From the leaves up, each tree buffer that stands more than 60 um from the
+# middle of its sinks is moved there, so that the long wire is its input,
+# which the clock net repair then buffers.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set far [expr {60 * $dbu}]
+set tree_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    lappend tree_buffers $inst
+  }
+}
+
+proc tree_depth {inst} {
+  set depth 0
+  while {1} {
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL" || [set driver [$input getFirstOutput]] eq "NULL"} {
+      return $depth
+    }
+    set inst [$driver getInst]
+    incr depth
+    if {$depth > 64} {
+      return $depth
+    }
+  }
+}
+
+set by_depth [lsort -integer -decreasing -index 0 [lmap inst $tree_buffers {list [tree_depth $inst] $inst}]]
+set moved 0
+foreach entry $by_depth {
+  set inst [lindex $entry 1]
+  set output [[$inst findITerm X] getNet]
+  if {$output eq "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $xs]} {
+    continue
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set box [$inst getBBox]
+  set here_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set here_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {abs($x - $here_x) + abs($y - $here_y) > $far} {
+    $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+}
+puts "Moved $moved of [llength $tree_buffers] tree buffers to their sinks"
+detailed_placement
+estimate_parasitics -placement
+repair_clock_nets
+
 # Port budgets refer to the mean register arrival, which exists only now.
 set ::clock_tree_built 1
 read_constraints flow/constraints/func.sdc
@@ -100,13 +171,15 @@ report_clock_skew > $reports/7_1_cts_skew.txt
 # Rebuffering here strung twenty buffers along one ingress path and left it
 # 0.9 ns short, so setup is repaired by sizing, pin swaps and cloning only.
 repair_electrical
-repair_timing -setup -repair_tns 100 -max_passes 30 -skip_last_gasp -skip_buffering
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_passes 30 -skip_last_gasp -skip_buffering
 
 # HOLD REPAIR
 # Both corners are loaded. Scan enable is freed as well, so that the shift
-# paths from each flop to the next one's scan input are repaired.
+# paths from each flop to the next one's scan input are repaired. Detailed
+# routing moved hold by up to 0.045 ns on the last routed run, hence the
+# margin of 0.06 ns.
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 0.03
+repair_timing -hold -hold_margin 0.06
 set_case_analysis 0 [get_ports scan_en]
 
 # LEGALIZATION

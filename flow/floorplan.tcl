@@ -56,43 +56,20 @@ puts $report [format "%-20s %8d %12.0f" macros [llength [lsearch -all -inline [l
 close $report
 
 # OUTLINE
-# The die is 3:2. The core leaves a margin of eight rows at the north and
-# south edges for the Metal5 feed bars.
-# The keep-out is a square of a fifth of the die height in the southwest corner.
-# The height is found so that
-#   (cell area + macro area) / (core area - keep-out area in the core) = 53%.
+# The outline is frozen with the RTL: a 3:2 die sized for 53% starting
+# utilization of the frozen netlist and its eleven macros, with a margin of
+# eight rows at the north and south edges for the Metal5 feed bars and the
+# keep-out square in the southwest corner. A synthesis setting can then move
+# utilization but never the die.
 set row_height 3.78
-set site_width 0.48
 set margin [expr {8 * $row_height}]
+set die_width 2744.16
+set die_height 1829.52
+set keep_out 366.66
 set utilization 0.53
-
-proc snap {value step} {
-  return [expr {round($value / $step) * $step}]
-}
-
-proc outline {height} {
-  global margin row_height site_width
-  set core_height [expr {[snap [expr {$height - 2 * $margin}] $row_height]}]
-  set height [expr {$core_height + 2 * $margin}]
-  set width [snap [expr {1.5 * $height}] $site_width]
-  set keep_out [expr {$margin + [snap [expr {$height / 5.0 - $margin}] $row_height]}]
-  set free [expr {$width * $core_height - $keep_out * ($keep_out - $margin)}]
-  return [list $width $height $keep_out $free]
-}
-
-set low 500.0
-set high 5000.0
-while {$high - $low > 0.5} {
-  set middle [expr {($low + $high) / 2}]
-  lassign [outline $middle] width height keep_out free
-  if {($cell_area + $macro_area) / $free > $utilization} {
-    set low $middle
-  } else {
-    set high $middle
-  }
-}
-lassign [outline $high] die_width die_height keep_out free
 set core_top [expr {$die_height - $margin}]
+set free [expr {$die_width * ($core_top - $margin) - $keep_out * ($keep_out - $margin)}]
+set start_utilization [expr {($cell_area + $macro_area) / $free}]
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
@@ -105,13 +82,14 @@ make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set_routing_layers -signal Metal2-Metal5
 
-puts [format "Outline %.2f x %.2f um, keep-out %.2f um, cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
-  $die_width $die_height $keep_out $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / $free}]]
+puts [format "Outline %.2f x %.2f um, keep-out %.2f um, cells %.0f um2, macros %.0f um2, starting utilization %.2f%%" \
+  $die_width $die_height $keep_out $cell_area $macro_area [expr {100 * $start_utilization}]]
 
 # Keep the sizing inputs in the database for the floorplan check.
 odb::dbDoubleProperty_create $block floorplan_cell_area $cell_area
 odb::dbDoubleProperty_create $block floorplan_keep_out $keep_out
 odb::dbDoubleProperty_create $block floorplan_utilization $utilization
+odb::dbDoubleProperty_create $block floorplan_start_utilization $start_utilization
 
 # KEEP-OUT
 # The chip's process monitor and probe pads sit here: no cells, rows or pins,
@@ -149,7 +127,19 @@ proc macros_matching {pattern} {
   return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
 
+# Every SRAM pin is a 0.26 um Metal2 square on the macro's bottom edge. The
+# macro is lowered until the pins' centres lie on a horizontal routing track,
+# because the detailed router cannot read back its own wires that end on an
+# off-track pin (DRT-1010 in the routed ECO).
 proc place_at {inst x y orient} {
+  set track 0.42
+  set pin_centre 0.13
+  if {$orient eq "MX"} {
+    lassign [size_of $inst] width height
+    set pin_centre [expr {$height - 0.13}]
+  }
+  set y [expr {floor(($y + $pin_centre) / $track + 1e-6) * $track - $pin_centre}]
+  set y [expr {round($y * 1000) / 1000.0}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
 }

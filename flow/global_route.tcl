@@ -34,7 +34,7 @@ detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/7_2_groute_congestion_repair.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -max_passes 10 -skip_last_gasp
+repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_passes 10 -skip_last_gasp
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/7_2_groute_congestion_timing.rpt

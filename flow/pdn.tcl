@@ -124,10 +124,122 @@ proc add_bar {net_name x1 x2 y} {
   }
 }
 
-add_bar VDD 0 $width [expr {$height - $bar_gap - $bar_width}]
-add_bar VSS 0 $width [expr {$height - 2 * ($bar_gap + $bar_width)}]
-add_bar VSS $keep_out $width $bar_gap
-add_bar VDD $keep_out $width [expr {2 * $bar_gap + $bar_width}]
+# FEED LANDINGS
+# TopMetal2 reaches the block only through TopVia2 onto TopMetal1, so each
+# feed point gets a TopMetal1 pad of its own net over its bar, at the plan's
+# x, joined to the bar by a TopVia1 array. A strap of the other net that
+# would pass within spacing of a pad is cut short in the edge margin; it then
+# meets its own bar at the other edge only.
+set pad_size [expr {12 * $dbu}]
+set pad_clearance $bar_gap
+set feeds_per_edge 5
+set bar_y(north,VDD) [expr {$height - $bar_gap - $bar_width}]
+set bar_y(north,VSS) [expr {$height - 2 * ($bar_gap + $bar_width)}]
+set bar_y(south,VSS) $bar_gap
+set bar_y(south,VDD) [expr {2 * $bar_gap + $bar_width}]
+
+proc feed_xs {edge} {
+  global width keep_out feeds_per_edge
+  set xs {}
+  for {set k 0} {$k < $feeds_per_edge} {incr k} {
+    if {$edge eq "north"} {
+      lappend xs [expr {round((2 * $k + 1) * double($width) / (2 * $feeds_per_edge) / 10) * 10}]
+    } else {
+      lappend xs [expr {round(($keep_out + (2 * $k + 1) * double($width - $keep_out) / (2 * $feeds_per_edge)) / 10) * 10}]
+    }
+  }
+  return $xs
+}
+
+proc trim_strap {box swire edge y_limit} {
+  global top_metal
+  set x1 [$box xMin]
+  set x2 [$box xMax]
+  set y1 [$box yMin]
+  set y2 [$box yMax]
+  odb::dbSBox_destroy $box
+  if {$edge eq "north"} {
+    odb::dbSBox_create $swire $top_metal $x1 $y1 $x2 $y_limit STRIPE
+  } else {
+    odb::dbSBox_create $swire $top_metal $x1 $y_limit $x2 $y2 STRIPE
+  }
+}
+
+set pads {}
+foreach edge {north south} {
+  foreach x [feed_xs $edge] {
+    foreach net_name {VDD VSS} {
+      set other [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]
+      set y1 $bar_y($edge,$net_name)
+      set y2 [expr {$y1 + $bar_width}]
+      set x1 [expr {$x - $pad_size / 2}]
+      set x2 [expr {$x + $pad_size / 2}]
+      foreach swire [[$block findNet $other] getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box isVia] || [$box getTechLayer] ne $top_metal} {
+            continue
+          }
+          if {[$box xMax] + $pad_clearance <= $x1 || [$box xMin] - $pad_clearance >= $x2
+              || [$box yMax] + $pad_clearance <= $y1 || [$box yMin] - $pad_clearance >= $y2} {
+            continue
+          }
+          if {$edge eq "north"} {
+            trim_strap $box $swire north [expr {$y1 - $pad_clearance}]
+          } else {
+            trim_strap $box $swire south [expr {$y2 + $pad_clearance}]
+          }
+        }
+      }
+      lappend pads [list $net_name $x1 $y1 $x2 $y2]
+    }
+  }
+}
+
+add_bar VDD 0 $width $bar_y(north,VDD)
+add_bar VSS 0 $width $bar_y(north,VSS)
+add_bar VSS $keep_out $width $bar_y(south,VSS)
+add_bar VDD $keep_out $width $bar_y(south,VDD)
+
+# A pad that overlaps a strap of its own net takes its cuts only beside the
+# strap, whose own array already joins the bar there.
+foreach pad $pads {
+  lassign $pad net_name x1 y1 x2 y2
+  set net [$block findNet $net_name]
+  set swire [odb::dbSWire_create $net ROUTED]
+  odb::dbSBox_create $swire $top_metal $x1 $y1 $x2 $y2 STRIPE
+  set free [list [list $x1 $x2]]
+  foreach other [$net getSWires] {
+    foreach box [$other getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $top_metal || [$box yMin] > $y1 || [$box yMax] < $y2
+          || ([$box xMin] == $x1 && [$box xMax] == $x2)} {
+        continue
+      }
+      set gap [expr {round(0.84 * $dbu)}]
+      set next {}
+      foreach span $free {
+        lassign $span a b
+        if {[$box xMax] + $gap <= $a || [$box xMin] - $gap >= $b} {
+          lappend next $span
+          continue
+        }
+        if {[$box xMin] - $gap > $a} {
+          lappend next [list $a [expr {[$box xMin] - $gap}]]
+        }
+        if {[$box xMax] + $gap < $b} {
+          lappend next [list [expr {[$box xMax] + $gap}] $b]
+        }
+      }
+      set free $next
+    }
+  }
+  foreach span $free {
+    lassign $span a b
+    set span_width [expr {(($b - $a) / 10) * 10}]
+    if {$span_width >= 2 * $dbu} {
+      odb::dbSBox_create $swire [feed_via $span_width] [expr {($a + $b) / 2}] [expr {($y1 + $y2) / 2}] STRIPE
+    }
+  }
+}
 
 # SUPPLY CHECK
 # Every cell and macro supply pin is on its net, and each net is one grid.

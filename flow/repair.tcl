@@ -12,8 +12,10 @@ repair_electrical
 
 # SETUP REPAIR
 # Both corners are loaded, so the slow corner binds. Hold is repaired once
-# the clock trees are built.
-repair_timing -setup -repair_tns 100 -max_passes 30 -skip_last_gasp
+# the clock trees are built. The routed block's extraction read 0.84 ns worse
+# than the global-route estimate on the last routed run, so placement
+# repairs to a margin of 0.3 ns, where repair is cheapest.
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_passes 30 -skip_last_gasp
 
 report_worst_slack -max
 report_tns -max

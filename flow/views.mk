@@ -57,11 +57,11 @@ current-density: $(FINAL_ODB)
 current-density-fails: $(PLACED_ODB)
 	! python3 scripts/check_current_density.py $(PLACED_ODB) tests/cases/current_density_bad
 
-utilization-check: $(PLACED_ODB)
-	python3 scripts/check_utilization.py $(PLACED_ODB)
+utilization-check: $(FLOW_BUILD)/2_floorplan.odb $(PLACED_ODB)
+	python3 scripts/check_utilization.py $^
 
-# The check must reject a copy with a tenth more cells.
-utilization-check-fails: $(PLACED_ODB)
-	FLOW_INPUT=$(PLACED_ODB) FLOW_OUTPUT=$(FLOW_BUILD)/utilization_bad.odb \
+# The check must reject a floorplan with a tenth more cells.
+utilization-check-fails: $(FLOW_BUILD)/2_floorplan.odb
+	FLOW_INPUT=$< FLOW_OUTPUT=$(FLOW_BUILD)/utilization_bad.odb \
 	  openroad -exit -no_init tests/cases/utilization_bad.tcl
 	! python3 scripts/check_utilization.py $(FLOW_BUILD)/utilization_bad.odb

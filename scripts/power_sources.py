@@ -14,8 +14,9 @@ EDGE_BAND = 60.0  # um from the edge where the chip's TopMetal2 rails and taps r
 
 
 def feed_points(width, keep_out):
-    north = [(2 * k + 1) * width / (2 * FEEDS_PER_EDGE) for k in range(FEEDS_PER_EDGE)]
-    south = [keep_out + (2 * k + 1) * (width - keep_out) / (2 * FEEDS_PER_EDGE) for k in range(FEEDS_PER_EDGE)]
+    # on the 10 nm grid, as the floorplan's landing pads
+    north = [round((2 * k + 1) * width / (2 * FEEDS_PER_EDGE), 2) for k in range(FEEDS_PER_EDGE)]
+    south = [round(keep_out + (2 * k + 1) * (width - keep_out) / (2 * FEEDS_PER_EDGE), 2) for k in range(FEEDS_PER_EDGE)]
     return north, south
 
 
@@ -30,7 +31,7 @@ def shapes_um(net, dbu):
 
 
 def source_at(shapes, x, edge, height):
-    """The feed point on the rail's Metal5 edge bar nearest the edge, or on a TopMetal1 strap where one covers it."""
+    """The feed point on the TopMetal1 landing over the rail's Metal5 edge bar nearest the edge."""
     def near_edge(shape):
         return shape[4] >= height - EDGE_BAND if edge == "north" else shape[2] <= EDGE_BAND
 
@@ -40,8 +41,8 @@ def source_at(shapes, x, edge, height):
         return None
     bar = max(bars, key=lambda shape: shape[4]) if edge == "north" else min(bars, key=lambda shape: shape[2])
     y = (bar[2] + bar[4]) / 2
-    straps = [shape for shape in shapes if shape[0] == "TopMetal1" and shape[1] <= x <= shape[3] and shape[2] <= y <= shape[4]]
-    return ("TopMetal1" if straps else "Metal5", x, y)
+    landings = [shape for shape in shapes if shape[0] == "TopMetal1" and shape[1] <= x <= shape[3] and shape[2] <= y <= shape[4]]
+    return ("TopMetal1", x, y) if landings else None
 
 
 def main(path):
@@ -84,7 +85,7 @@ def main(path):
         lines += [f'  ["{layer}", {x:.3f}, {y:.3f}],' for layer, x, y in points]
         lines.append("]")
     if missing:
-        sys.exit("no edge bar under the feed point of " + ", ".join(missing))
+        sys.exit("no TopMetal1 landing over an edge bar at the feed point of " + ", ".join(missing))
     print("\n".join(lines))
 
 

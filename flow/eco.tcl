@@ -10,137 +10,156 @@ set reports $::env(FLOW_BUILD)/reports
 set block [ord::get_db_block]
 
 # EXTRACTED PARASITICS
-# The kit has one set of extraction rules, so both corners read the same file.
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set spef $::env(FLOW_BUILD)/8_2_eco_before.spef
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
-
-# SNAPSHOT
-# Placement and pin counts before the repair tell which nets must be
-# routed again afterwards.
-set cells_before {}
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+# flow/extract.tcl wrote the routed block's SPEF at the sign-off's corners.
+foreach {corner scale} $rc_scale {
+  read_spef -corner $corner $::env(FLOW_SPEF)_$corner.spef
 }
-set pins_before {}
-foreach net [$block getNets] {
-  dict set pins_before [$net getName] [llength [$net getITerms]]
+
+# Cells that the repair adds or resizes are legalized with every other cell
+# locked, so that only they move and the other wires stay valid.
+proc legalize_new_cells {cells_before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+        && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+proc cell_snapshot {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $cells
+}
+
+proc pin_snapshot {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    dict set pins [$net getName] [llength [$net getITerms]]
+  }
+  return $pins
+}
+
+# Every net on a new, resized or moved cell, and every net whose pins
+# changed, loses its wires. Fill and decap cells are left out.
+proc changed_nets {cells_before pins_before} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[string match sg13g2_fill_* [[$inst getMaster] getName]] || [string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[dict exists $cells_before $name]
+        && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {SIGNAL CLOCK} && (![dict exists $pins_before $name]
+        || [dict get $pins_before $name] != [llength [$net getITerms]])} {
+      dict set changed $name $net
+    }
+  }
+  dict for {name net} $changed {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return [dict size $changed]
 }
 
 # REPAIR
 # Filler and decap cells leave no room for new cells, so they are taken
 # out and placed again once the repair is legalized.
+set cells_before [cell_snapshot]
+set pins_before [pin_snapshot]
 remove_fillers
 
-# Antenna diodes for what the detailed wires still break. Their nets gain a
-# pin, so they are routed again below with the timing repair's nets.
+# Antenna diodes for what the detailed wires still break.
 if {[check_antennas] > 0} {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30 -allow_congestion
 }
 
 global_route -start_incremental
 
-# Routed wires overload drivers that the global routes did not, so slew and
-# capacitance are repaired on the extraction first.
+# The parasitics are the sign-off's, so the margins cover only what the
+# route of the changed nets moves (0.045 ns of hold on the last routed run).
 repair_design
-repair_timing -setup -repair_tns 100 -max_passes 10 -skip_last_gasp
-# scan_en is left free for hold, so that shift paths are repaired too. The
-# route that follows moved hold by up to 0.045 ns, so the margin is 0.06 ns.
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10 -skip_last_gasp
+# scan_en is left free for hold, so that shift paths are repaired too.
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 0.06
+repair_timing -hold -hold_margin 0.05
 set_case_analysis 0 [get_ports scan_en]
 
-# LEGALIZATION
-# Only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_new_cells $cells_before
 # Decap goes back into every gap before the fill cells, under its own name,
 # so that the fill step places no decap.
 filler_placement -prefix DECAP_ECO_ {sg13g2_decap_8 sg13g2_decap_4}
 filler_placement -prefix FILLER_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
-
-# CHANGED NETS
-# Every net on a new, resized or moved cell, and every net whose pins
-# changed, loses its wires and is routed again.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match sg13g2_fill_* [[$inst getMaster] getName]] || [string match sg13g2_decap_* [[$inst getMaster] getName]]} {
-    continue
-  }
-  if {[dict exists $cells_before $name]
-      && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set changed [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getSigType] eq "SIGNAL" && (![dict exists $pins_before $name]
-      || [dict get $pins_before $name] != [llength [$net getITerms]])} {
-    dict set changed $name $net
-  }
-}
-# ROUTING FROM THE GUIDES
-# Every signal and clock net loses its wires and is routed again from its
-# global-route guides, the changed nets from their new ones. The detailed
-# router could not take the routed wires back: it stopped with DRT-1010
-# (non-orthogonal wire) on nets whose segments end exactly on an off-grid
-# port or SRAM pin (extension 0), once on 57 nets and, with those nets
-# rerouted, again on two clock nets; and with the other wires kept its first
-# pass counted 308,798 violations at 30%, against 7,150 at that point of a
-# route from the guides (runs/routed-pass.rst).
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rerouted
-  }
-}
-puts "ECO: [dict size $changed] nets changed, $rerouted nets routed again from their guides"
+set changed [changed_nets $cells_before $pins_before]
+puts "ECO: $changed nets changed and routed again"
 
 # ROUTE
+# Only the changed nets are routed; every other wire stays. Should the
+# router refuse to read back the kept wires (DRT-1010, seen before the
+# macros' pins were put on the tracks), every net is routed again from its
+# guides, and the summary says so.
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/8_2_eco_congestion.rpt
 set drc_report $reports/8_2_eco_drc.rpt
+set route_args [list -output_drc $drc_report -drc_report_iter_step 5 -verbose 1 -droute_end_iter 15]
 set start [clock seconds]
-detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1 -droute_end_iter 15
+set full_route 0
+if {[catch {detailed_route {*}$route_args} message]} {
+  puts "ECO: the incremental route stopped: $message"
+  set full_route 1
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route {*}$route_args
+}
+
+# ANTENNAS
+# Long nets that were routed again can break the ratio anew. Up to two more
+# rounds put diodes on them and route those nets alone.
+for {set round 0} {$round < 2 && [check_antennas] > 0} {incr round} {
+  set cells_before [cell_snapshot]
+  set pins_before [pin_snapshot]
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30 -allow_congestion
+  global_route -start_incremental
+  legalize_new_cells $cells_before
+  filler_placement -prefix FILLER_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  incr changed [changed_nets $cells_before $pins_before]
+  global_route -end_incremental -allow_congestion
+  detailed_route {*}$route_args
+}
 check_antennas -report_file $reports/8_2_eco_antennas.txt
 set minutes [expr {([clock seconds] - $start) / 60.0}]
 
-# The extraction drops the router's minimum-area patches from the wires, so
-# the database is written before it.
 write_stage
 
-# SLACK BY CORNER
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set spef $::env(FLOW_BUILD)/8_2_eco.spef
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
-write_slack_report $reports/8_2_eco_timing.txt
+# The slack of the result comes from flow/extract.tcl on the written database.
 
 set handle [open $drc_report]
 set violations [regexp -all -line {^violation type:} [read $handle]]
@@ -152,6 +171,6 @@ if {$violations > 0} {
   puts "WARNING: $violations routing violations remain after the ECO, see $drc_report"
 }
 set report [open $reports/8_2_eco_summary.txt w]
-puts $report [format "drc_violations %d\nantenna_violations %d\nnets_changed %d\nnets_rerouted %d\nroute_minutes %.1f" \
-  $violations [check_antennas] [dict size $changed] $rerouted $minutes]
+puts $report [format "drc_violations %d\nantenna_violations %d\nnets_changed %d\nfull_route %d\nroute_minutes %.1f" \
+  $violations [check_antennas] $changed $full_route $minutes]
 close $report

@@ -34,3 +34,4 @@ export SYNTH_HIERARCHICAL = 1
 # ABC's area script also maps for delay, and gives faster logic on this kit than the speed script.
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8333
+export SYNTH_CANONICALIZE_TCL = $(FLOW_ROOT)/flow/synth_canonicalize.tcl

@@ -22,7 +22,7 @@ endef
 FLOW_COMMON := flow/common.tcl flow/constraints/func.sdc
 MODE_SDC := flow/constraints/func.sdc flow/constraints/mbist.sdc flow/constraints/shift.sdc
 
-$(eval $(call stamp,synth,$(FLOW_RTL) flow/config.mk))
+$(eval $(call stamp,synth,$(FLOW_RTL) flow/config.mk flow/synth_canonicalize.tcl))
 $(eval $(call stamp,floorplan,flow/floorplan.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,scan,flow/scan.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,pdn,flow/pdn.tcl $(FLOW_COMMON)))

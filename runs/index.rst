@@ -109,9 +109,18 @@ tree, and area is the standard-cell area after the stage.
      - 0
      - 6 shorts after the ECO's route, 91,614 deck markers
      - 1,607,136 placed (sign-off)
+   * - rtl-check
+     - frozen RTL (38abc11), state machines kept in their encoding
+     - synthesis, rtl check on the synthesized netlist (pass)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 1,187,363 synthesized (79,238 cells)
 
 Slack after the clock tree is at both corners; hold there is the worst of
 both. Records: :doc:`first-synthesis`, :doc:`placement-16`,
 :doc:`placement-links`, :doc:`routing-channel`, :doc:`clock-tree`,
 :doc:`first-pass`, :doc:`signoff-decap`, :doc:`routed-pass`,
-:doc:`routed-signoff`.
+:doc:`routed-signoff`, :doc:`rtl-check`.

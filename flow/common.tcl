@@ -232,3 +232,40 @@ proc write_stage {} {
   global_connect
   write_db $::env(FLOW_OUTPUT)
 }
+
+# repair_timing can string a chain of single-fanout rebuffer cells into a
+# path and then fail on it: one decoder path carried 17 of them (2 ns) after
+# placement repair. Chains of three or more are removed; the caller repairs
+# again without buffering.
+proc remove_rebuffer_chains {} {
+  set block [ord::get_db_block]
+  set chained {}
+  foreach inst [$block getInsts] {
+    if {![string match *rebuffer* [$inst getName]]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set driver [expr {$input eq "NULL" ? "NULL" : [$input getFirstOutput]}]
+    if {$driver ne "NULL" && [string match *rebuffer* [[$driver getInst] getName]]
+        && [llength [$input getITerms]] == 2} {
+      dict set chained [$inst getName] [[$driver getInst] getName]
+    }
+  }
+  set names {}
+  dict for {name previous} $chained {
+    set length 1
+    set link $previous
+    while {[dict exists $chained $link] && $length < 3} {
+      set link [dict get $chained $link]
+      incr length
+    }
+    if {$length >= 2} {
+      lappend names $name $previous
+    }
+  }
+  set names [lsort -unique $names]
+  puts "Removing [llength $names] chained rebuffer cells"
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+}

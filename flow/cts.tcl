@@ -26,7 +26,7 @@ clock_tree_synthesis \
 # (497 ps edges on one leaf, 0.9 ns of extra latency on a BIST branch).
 # From the leaves up, each tree buffer that stands more than 60 um from the
 # middle of its sinks is moved there, so that the long wire is its input,
-# which the clock net repair then buffers.
+# driven by a larger buffer of the level above.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set far [expr {60 * $dbu}]
@@ -40,8 +40,8 @@ foreach inst [$block getInsts] {
 proc tree_depth {inst} {
   set depth 0
   while {1} {
-    set input [[$inst findITerm A] getNet]
-    if {$input eq "NULL" || [set driver [$input getFirstOutput]] eq "NULL"} {
+    set pin [$inst findITerm A]
+    if {$pin eq "NULL" || [set input [$pin getNet]] eq "NULL" || [set driver [$input getFirstOutput]] eq "NULL"} {
       return $depth
     }
     set inst [$driver getInst]
@@ -87,9 +87,9 @@ foreach entry $by_depth {
   }
 }
 puts "Moved $moved of [llength $tree_buffers] tree buffers to their sinks"
+# repair_clock_nets crashed here (signal 11 in RepairDesign::repairDriver),
+# so the moved buffers' input wires are judged by the clock report.
 detailed_placement
-estimate_parasitics -placement
-repair_clock_nets
 
 # Port budgets refer to the mean register arrival, which exists only now.
 set ::clock_tree_built 1

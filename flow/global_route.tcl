@@ -35,6 +35,8 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_passes 10 -skip_last_gasp
+remove_rebuffer_chains
+repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_passes 10 -skip_last_gasp -skip_buffering
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/7_2_groute_congestion_timing.rpt

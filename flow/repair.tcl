@@ -16,6 +16,8 @@ repair_electrical
 # than the global-route estimate on the last routed run, so placement
 # repairs to a margin of 0.3 ns, where repair is cheapest.
 repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_passes 30 -skip_last_gasp
+remove_rebuffer_chains
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_passes 30 -skip_last_gasp -skip_buffering
 
 report_worst_slack -max
 report_tns -max

@@ -5,7 +5,7 @@ DECAP_ODB ?= $(FLOW_BUILD)/7_3_decap.odb
 ROUTED_ODB := $(FLOW_BUILD)/8_1_routed.odb
 ECO_ODB := $(FLOW_BUILD)/8_2_eco.odb
 
-.PHONY: cts groute droute eco
+.PHONY: cts groute droute eco clock-report
 
 $(eval $(call stamp,cts,flow/cts.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,groute,flow/global_route.tcl $(FLOW_COMMON)))
@@ -32,3 +32,16 @@ cts: $(CTS_ODB)
 groute: $(GROUTE_ODB)
 droute: $(ROUTED_ODB)
 eco: $(ECO_ODB)
+
+# CLOCK TREES BY ROOT
+# Latency, skew and clock-pin slew of each tree (a clock port or a clock
+# gate), one corner per session. CLOCK_SPEF gives extracted parasitics.
+CLOCK_REPORT_ODB ?= $(CTS_ODB)
+CLOCK_SPEF ?=
+
+clock-report: $(CLOCK_REPORT_ODB)
+	for corner in slow typ fast; do \
+	  export CLOCK_CORNER=$$corner CLOCK_SPEF=$(if $(CLOCK_SPEF),$(CLOCK_SPEF)_$$corner.spef); \
+	  $(call OPENROAD_STAGE,flow/clock_report.tcl,$<,$(FLOW_BUILD)/reports/clock_tree_$$corner.txt) || exit 1; \
+	done
+	cat $(FLOW_BUILD)/reports/clock_tree_*.txt

@@ -234,7 +234,7 @@ timing with placement and wires.
 Open problems
 -------------
 
-- The cell budget in the specification (section Cell counts) plans 4,200
+- The cell budget in the specification (section Planned size) plans 4,200
   cells for the decoder. The decoder is about 11,600. The queue (3,800) holds
   three full jobs, because the cache may deliver two jobs after ``hold``
   rises and the decoder always takes a job. If the cache held presented jobs

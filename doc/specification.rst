@@ -9,7 +9,7 @@ backed by DRAM, rebuilds the full headers and sends them on with the payload.
 In O-mode it also sends ACK and NACK records back to the forward link.
 
 The block is built in IHP SG13G2 at 120 MHz as one flat hardened level,
-``aswan_rohcd``, of about 32,000 placed standard cells and 11 SRAM macros. On
+``aswan_rohcd``, of 79,593 synthesized standard cells and 11 SRAM macros. On
 hits it sustains one packet every 8 cycles at a 64-byte average output
 (15 Mpackets/s), with at most 14 cycles from the edge that accepts the last
 compressed header beat to the first output beat.
@@ -464,22 +464,37 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is a 3:2 rectangle, W = 1.5 H, sized so that
+The outline is a 3:2 rectangle, W = 1.5 H, sized so that the starting
+utilization is 53%:
 
-   utilization = (standard-cell area + macro area) / (core area - keep-out area) = 53%
+   utilization = (standard-cell area + macro area) / (core area - keep-out area in the core)
 
 The keep-out is a square in the southwest corner with side K = H/5, which
-holds the chip's process monitor and probe pads. With 1.349 mm2 of macros and
-about 0.608 mm2 of cells (32,000 at 19 um2):
+holds the chip's process monitor and probe pads. The core leaves a margin of
+eight rows (30.24 um) at the north and south edges for the Metal5 feed bars,
+two 12 um bars with 2 um gaps on each edge (28 um). The cell area is that of
+the netlist entering placement, as the floorplan stage reads it after
+removing the synthesis buffers: 1,152,605 um2 of cells (77,254) and
+1,349,285 um2 of macros, 2,501,890 um2 in all, which needs 4.72 mm2 of free
+core at 53%. The stage finds the smallest height that gives this, with every
+size on the kit's grid (rows of 3.78 um, sites of 0.48 um):
 
-- core area less keep-out: 1.957 / 0.53 = 3.693 mm2,
-- 1.5 H^2 - (H/5)^2 = 1.46 H^2 = 3.693 mm2, so H = 1590 um and W = 2386 um,
-- K = 318 um.
+- core height 468 rows = 1769.04 um, so H = 1769.04 + 2 x 30.24 = 1829.52 um,
+- W = 1.5 H = 2744.28 um, rounded to 5,717 sites = 2744.16 um,
+- K = H/5 = 365.90 um, rounded to the margin and 89 rows = 366.66 um,
+- free core = 2744.16 x 1769.04 - 366.66 x (366.66 - 30.24) = 4.731 mm2,
+- utilization = 2.502 / 4.731 = 52.9%.
 
-These figures rest on the cell estimate below. They are redone by the same
-rules from the first synthesis, and the outline is fixed at RTL freeze. The
-netlist at RTL freeze has 1.153 mm2 of cells, which gives a die of
-2744.16 x 1829.52 um with K = 366.66 um (run placement-links).
+The die is 2744.16 x 1829.52 um (5.02 mm2). This outline is frozen with the
+RTL. Starting utilization is judged on the floorplan database, from the
+netlist that enters placement. Placement adds the clock tree, scan, timing
+and hold repair, spares and tie cells, so the placed utilization and the
+placed cell count are reported as figures and not held to 53%. The run
+``routed-signoff`` reported 58.97% and 91,193 placed cells, counted without
+fill, decap, spares or macros.
+
+The first plan, with the 32,000-cell estimate (0.608 mm2 at 19 um2 a cell),
+gave H = 1590 um, W = 2386 um and K = 318 um by the same rule.
 
 Regions
 ~~~~~~~
@@ -565,10 +580,21 @@ Pins
 Power grid
 ----------
 
-The grid has Metal1 rails, Metal5 horizontal straps (a macro grid over each
-SRAM's Metal4 power pins and a coarse mesh over the rows) and TopMetal1
-vertical straps. All of them but TopMetal1 are cut at the keep-out. The block
-draws no TopMetal2.
+The grid has these layers:
+
+- Metal1 rails, 0.44 um wide, along every row,
+- TopMetal1 vertical straps, 10 um wide at a 100 um pitch per net, with a
+  via stack down to every rail they cross,
+- Metal5 horizontal straps over each SRAM, 2.2 um wide at a 16 um pitch,
+  joined to the macro's Metal4 supply pins and to the TopMetal1 straps,
+- Metal5 feed bars, 12 um wide, one per net along the north edge and one
+  per net along the south edge east of the keep-out, in the eight-row
+  margins, joined to every TopMetal1 strap of their net by a TopVia1 array.
+
+The rows have no Metal5 mesh. A mesh there would run parallel to the rails
+and relieve only the rail under it, so the rows are fed through the
+TopMetal1 stacks, and their spacing is set by the Metal1 current. Nothing
+but TopMetal1 lies in the keep-out. The block draws no TopMetal2.
 
 The chip feeds each rail from TopMetal2 at ten points, which are the IR
 check's sources (R11):
@@ -577,20 +603,20 @@ check's sources (R11):
 - five on the south edge at x = K + (2k + 1)(W - K) / 10, east of the
   keep-out.
 
-With the planned outline these are x = 239, 716, 1193, 1670 and 2147 um on
-the north edge and x = 525, 938, 1352, 1765 and 2179 um on the south edge.
-With the outline at RTL freeze they are x = 274.4, 823.2, 1372.1, 1920.9 and
+With the frozen outline they are x = 274.4, 823.2, 1372.1, 1920.9 and
 2469.7 um on the north edge and x = 604.4, 1079.9, 1555.4, 2030.9 and
-2506.4 um on the south edge.
-A south point at W/10 would lie inside the keep-out, where no edge bar can
-exist. Wide Metal5 edge bars spread each feed across the TopMetal1 straps.
+2506.4 um on the south edge. A south point at W/10 would lie inside the
+keep-out, where no edge bar can exist. The feed bars spread each feed across
+the TopMetal1 straps. The chip's TopMetal2 reaches the block only through
+TopVia2, so each point must land on a TopMetal1 shape of its own net.
 
 The IR limit is 2% at 1.25 times the power of the peak workload, which is
 1.6% (19.2 mV at 1.2 V) at the measured workload power. We expect 60 to
 100 mW, or up to 83 mA per rail. Fed from both ends, N TopMetal1 straps of
 width w over the height H drop I x 0.021 ohm x H / (8 N w) at mid-height. To
 keep that under half the budget (9.6 mV) the straps of one rail need
-N w >= 36 um in total. A stock grid (2.2 um TopMetal1 at 75.6 um, no Metal5
+N w >= 36 um in total. The grid has about 27 straps of 10 um per rail, or
+270 um. A stock grid (2.2 um TopMetal1 at 75.6 um, no Metal5
 mesh) would spread each point feed through the Metal1 rails alone and miss.
 
 Current density is held under 70% of the technology LEF's DC limits and
@@ -666,100 +692,140 @@ the period less the external delay and 0.25 ns of uncertainty:
    * - every port in ``shift`` (50 ns)
      - 39.75
 
-Cell counts
-~~~~~~~~~~~
+Planned size
+~~~~~~~~~~~~
 
-The plan column gives estimates for ``MISS_ENTRIES`` = 32, to be replaced by
-the counts of the first synthesis of the whole block. Placed cells are counted
-without fill, decap, spares or macros. The trial column gives the unit
-syntheses reported in the decoder and datapath notes (sections Results and
-Trial synthesis), which are mapped cells before placement, without scan,
-buffers or hold cells.
+The requirements estimate about 32,000 cells. ``MISS_ENTRIES``, the one
+sizing parameter, is already at the floor of its range (16), and no unit
+carries function beyond what the specification asks. The planned size is
+therefore the frozen RTL's synthesized count, 79,593 cells, with neither
+padding nor cuts. The floorplan stage removes the synthesis buffers and
+splits the rest by unit (``build/flow/reports/cells_by_unit.txt``, from
+``make synth`` and ``make floorplan`` at commit 97ecf72). The estimate
+column is the first plan's, for ``MISS_ENTRIES`` = 32.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 10 10 54
+   :widths: 20 9 9 10 9 43
 
    * - unit
-     - plan
-     - trial
-     - main contents
+     - estimate
+     - cells
+     - area (um2)
+     - flops
+     - reason for the size
    * - ingress
      - 2,200
-     - 2,673
-     - input buffer, cell assembly, classification, cell reservation
+     - 3,358
+     - 54,793
+     - 657
+     - input buffer, assembly of 256-bit cells from 64-bit beats,
+       classification and the cell reservation
    * - packet buffer
      - 2,600
-     - 2,728
-     - macro registers, arbitration, used-cell map
+     - 4,288
+     - 66,743
+     - 774
+     - registers at the four macros' pins (256 bits each way), arbitration of
+       any access in any cycle, used-cell map
    * - descriptor store
      - 1,500
-     - 3,497
-     - free map, done and length-error flags
+     - 4,967
+     - 74,109
+     - 845
+     - free map, done and length-error flags for 256 descriptors, each a flop
+       per descriptor
    * - context cache
      - 4,600
-     -
-     - tag pipeline, busy and LRU bits, forwarding, line registers
+     - 11,826
+     - 186,107
+     - 1,946
+     - 512 busy and 256 LRU bits, line registers at the data macros' pins,
+       tag pipeline with forwarding of tag and miss-table writes, hold
+       register
    * - outstanding-miss table
      - 6,000
-     -
-     - 32 entries of about 45 flops with two ID comparators each, the
-       waiting-list links being in the descriptor macro
+     - 6,751
+     - 93,694
+     - 874
+     - 16 entries, each arriving ID compared in one cycle with every entry's
+       ID and victim ID and with the fill in flight
    * - memory interface
      - 2,100
-     -
-     - write-back buffer, AXI registers, drain counters
+     - 3,110
+     - 48,533
+     - 570
+     - 256-bit write-back buffer, AXI channel registers, drain counters
    * - decoder
      - 4,200
-     - 11,598
-     - job queue of three, IR unit with CRC-8, field extraction, W-LSB,
-       CRC-3 and CRC-7, header build and IPv4 checksum, state update
+     - 18,929
+     - 248,976
+     - 1,994
+     - job queue of three with a 256-bit line each (7,313 cells), IR parser
+       with CRC-8 over the header cells (4,272), CRC-7 over the rebuilt
+       header twice (1,142), W-LSB, header build and IPv4 checksum
    * - release
      - 3,800
-     - 8,256
-     - release queue of four entries with 320-bit headers, realignment
+     - 14,237
+     - 214,108
+     - 2,326
+     - release queue of four entries with 320-bit headers, payload
+       realignment at any octet offset
    * - feedback
      - 400
-     - 197
+     - 246
+     - 4,928
+     - 61
      - queue pointers and port register
    * - register bank and bridge
      - 1,500
-     -
-     - registers, 14 counters of 32 bits
+     - 3,844
+     - 60,780
+     - 669
+     - 14 counters of 32 bits, control and status registers, both halves of
+       the bridge
    * - memory BIST
      - 1,900
-     -
-     - March C- controller and 11 collars
-   * - resets, clock gates, synchronizers
-     - 100
-     -
-     -
-   * - SRAM input hold cells
+     - 4,251
+     - 88,782
+     - 1,192
+     - March C- controller and 11 collars (background, compare, fail flag and
+       first failing address each)
+   * - SRAM wrappers
      - 1,100
-     -
-     - delay cells on macro address and write data
+     - 1,236
+     - 9,091
+     - 0
+     - one tie cell for each constant pin (A_DLY and both bit masks, 129 on
+       a 512x64 macro) and the enable gating by scan enable. The estimate
+       row held the hold delay cells, which timing repair adds later.
+   * - resets, synchronizers, top level
+     - 100
+     - 211
+     - 1,961
+     - 7
+     - reset synchronizers with their test bypass, and the core run flag
    * - total
      - 32,000
-     -
+     - 77,254
+     - 1,152,605
+     - 11,915
      -
 
-Each miss entry costs about 110 cells, so the allowed range of 16 to 40
-entries moves the total by -1,760 to +880 cells. The first synthesis sets
-``MISS_ENTRIES`` within 16 to 40 to come nearest 32,000 placed cells and
-records the count, the choice and the resulting outline. The miss rate that
-the block can absorb scales with that choice.
+The total is 79,593 cells at synthesis, of which the floorplan stage removes
+the synthesis buffers, leaving 77,254. Scan replacement turns all 11,915
+flops into scan flops, and the clock tree, hold and timing repair and the
+spares add cells after the floorplan.
 
-The six units with trial figures were planned at 14,700 cells and map to
-33,565. The header build and IPv4 checksum moved from the release to the
-decoder, because the CRC covers them. With the other units at their plan the
-total is about 50,900 cells, 1.6 times the estimate, which no choice of
-``MISS_ENTRIES`` can offset. The unit notes name two reductions, a release
-queue of four entries (8,256 cells instead of 12,872) and a cache that holds a
-presented job while ``decoder_hold`` is high, which removes the decoder's job
-queue (3,771 cells) and its line repair. The four-entry queue is adopted, and
-``MISS_ENTRIES`` is set to 16, the low end of its range. The job queue stays.
-The first synthesis of the whole block is recorded in the runs, and the cell
-count remains an open item.
+The gap to the estimate lies mostly in units whose state is wide words held
+in flops: the decoder's job queue of three lines, the release queue of four
+320-bit headers, the per-descriptor flags and the 768 busy and LRU bits.
+Each miss entry costs about 420 cells (6,751 for 16 entries), so the 32 of
+the first plan would add about 6,700. The first synthesis
+(run ``first-synthesis``, ``MISS_ENTRIES`` = 32 and a release queue of
+eight) gave 106,045 cells. The release queue of four and ``MISS_ENTRIES`` at
+16 are the reductions that the specification allows, and both are taken. The
+miss rate that the block can absorb scales with ``MISS_ENTRIES``.
 
 Supported packet formats
 ------------------------

@@ -6,7 +6,9 @@ working concrete cases through it and recomputing its budgets. Each fault
 below was shown with a failing case, and the plan was fixed. A second review
 of the plan found the six cases S1 to S6, and the first global route gave
 S7, a floorplan change reviewed the same way. Their fixes are now in the
-specification. Testbench runs are named by their ``+test=`` argument, Murphi
+specification. The first whole sign-off run of the frozen RTL (run
+``routed-signoff``) and the plan for closing it were then read the same way,
+which gave C1 to C7. Testbench runs are named by their ``+test=`` argument, Murphi
 models by their file, and flow runs by their record in ``runs/``.
 
 Plan review
@@ -84,8 +86,8 @@ Plan review
        for about 530 nets to the decoder.
      - high
      - The column gap is 180 um (750 tracks) in both macro groups.
-     - global-route overflow map, not run yet (the placer's estimate is in
-       run record ``placement-16``)
+     - runs ``routing-channel`` (overflow map) and ``routed-pass`` (no
+       overflow with 50 congestion rounds)
    * - R8
      - With the pending-packet group flush with the south edge, its channel
        faces the keep-out, and the ingress writes take a 3 mm detour.
@@ -119,15 +121,18 @@ Plan review
      - medium
      - South feeds at x = K + (2k + 1)(W - K)/10, east of the keep-out, and
        these points are the IR check's sources.
-     - ``signoff run --only ir`` with the ten sources, not run yet
+     - ``signoff run --only ir`` with the ten sources. Run ``routed-signoff``
+       gave 0.81%, but on sources that the chip cannot tap (C1), so it is
+       open
    * - R12
      - With no TopMetal2 in the block, and only a few percent of TopMetal1,
        the 25% global density rules fail.
      - high
      - Floating TopMetal1 and TopMetal2 fill, the TopMetal2 fill 60 um clear of
        the north and south edges, and no fill in the keep-out.
-     - ``signoff run --only drc`` with the density deck on the final GDS,
-       not run yet
+     - ``signoff run --only drc`` with the density deck on the final GDS.
+       Open: run ``routed-signoff`` left Metal2 to Metal5 under the global
+       density and 2 to 16 windows per layer under 25%
    * - R13
      - ``set_max_delay -datapath_only`` is not an OpenSTA option, so the SDC
        stops loading and every timing check fails.
@@ -222,3 +227,107 @@ Second review
      - Both channels are 160 um, and the global router keeps reserves of
        0.4, 0.3 and 0.1 on Metal2, Metal3 and Metal4 to Metal5.
      - runs ``routing-channel`` (overflow map and counts)
+
+Closure review
+--------------
+
+Where the covering test or run has not been done, the last column says
+open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Seven of the ten VDD sources and eight of the ten VSS sources of the
+       IR check lie on the Metal5 feed bars with no TopMetal1 of their net
+       above them. The chip's TopMetal2 reaches the block only through
+       TopVia2 onto TopMetal1, so those feeds cannot be made, and the 0.81%
+       drop of run ``routed-signoff`` rests on them.
+     - high
+     - Every feed point lands on a TopMetal1 shape of its own net, joined to
+       its bar by at least 14 TopVia1 cuts (a tenth of the rail's current at
+       1.25 times the workload, at 70% of 1.4 mA a cut), and the IR sources
+       sit on those landings.
+     - IR run with TopMetal1 sources, open
+   * - C2
+     - The current-density check after the IR run of ``routed-signoff``
+       found 8 Metal1 rail segments at 84.6% of the DC limit near
+       (1,000, 449.82) um, against 70%. With a stack under every TopMetal1
+       strap at 100 um per net a rail segment carries about 13 uA, 3% of
+       its limit, so about 1.4 mm of rail there has no stack. The likely
+       place is beside the SRAM grids' Metal5 straps, where pdngen builds
+       no stack (PDN-0179). A Metal5 mesh over the rows would not help,
+       since it runs parallel to the rails.
+     - high
+     - Restore the missing stacks beside the SRAM grids, and if the current
+       stays high, narrow the TopMetal1 pitch to about 82 um per net. No
+       Metal5 mesh over the rows.
+     - current-density check after the IR run, open
+   * - C3
+     - The routed ECO destroys and reroutes every signal and clock wire each
+       round, because the detailed router stops with DRT-1010 on its own
+       pin segments of zero extension when they are read back (run
+       ``routed-pass``). A round takes about 90 minutes at 12 threads. The
+       first route, a repair reroute, a diode reroute and the two-hour
+       sign-off then take about eight hours before synthesis, placement and
+       fill, and each reroute makes the diodes stale again.
+     - high
+     - Macro pins and ports on the routing tracks (the SRAM pin rows at
+       y = 546.79 um are off the 0.42 um grid), incremental ECO routing,
+       the heavy repair and the diodes at global route, and a whole run in
+       about six hours at fixed thread counts.
+     - run record of the release run with its stage times, open
+   * - C4
+     - The estimates before routing do not predict the sign-off. Global
+       route gave -0.39 ns where the routed extraction gave -1.23 ns (run
+       ``routed-pass``), and the ECO's nominal extraction gave -0.34 ns
+       where the sign-off gave -0.729 ns (run ``routed-signoff``), whose
+       slow corner scales RC by 1.12. Repair therefore aims at the wrong
+       numbers.
+     - high
+     - The flow's slow corner is the sign-off's (RC scaling, extraction
+       rules and derates), and the layer RC used before routing is
+       calibrated net by net against extraction.
+     - calibration table in the closure run record and routed slack at
+       sign-off, open
+   * - C5
+     - A uniform setup margin before routing of the size that C4 shows
+       (1.23 - 0.39 = 0.84 ns) exceeds the 0.69 ns that SRAM-launched paths
+       have left for wire, skew and variation after the access time
+       (specification, section SRAM read path). Repair then spends itself
+       on paths that it cannot change.
+     - medium
+     - Margins by path class. SRAM-launched paths are kept short by
+       placement, and the margin goes on the long register-to-register
+       paths.
+     - timing record by path class, open
+   * - C6
+     - The sign-off's rtl check finds 13 outputs, 4,364 register next states
+       and 953 macro inputs of the final netlist differing from the RTL
+       over random cycles (run ``routed-signoff``), while equivalence to the
+       synthesized netlist and the gate-level bench pass. The cause is not
+       settled, and it may be a real mismatch that the bench does not
+       reach.
+     - high
+     - Run the check on the synthesized netlist, find the cause (recoding,
+       an uninitialized register or a construct read differently), fix it
+       there, and add a bench case for any real mismatch.
+     - ``signoff run --only rtl``, open
+   * - C7
+     - The utilization check holds the placed database to 53% (58.97% in
+       run ``routed-signoff``), where the requirements give a starting
+       utilization, and holds placed cells to the 32,000 estimate (91,193)
+       although ``MISS_ENTRIES`` is at its floor.
+     - medium
+     - Starting utilization is judged on the floorplan database (52.9%),
+       the planned size is the frozen RTL's synthesized count (79,593
+       cells), and the placed figures are reported (specification,
+       sections Outline and Planned size).
+     - utilization check on the floorplan database, open (the check still
+       reads the placed database)

@@ -6,9 +6,12 @@ set die [$block getDieArea]
 
 # PINS BY PORT
 # Bits of a bus are gathered under its name, with the span of their centres
-# along the edge.
+# along the edge. The supply pins belong to the grid and are left out.
 set ports {}
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
   set name [$bterm getName]
   set base [regsub {\[[0-9]+\]$} $name {}]
   set pins [$bterm getBPins]
@@ -65,7 +68,7 @@ puts $handle "     - port"
 puts $handle "     - pins"
 puts $handle "     - layer"
 puts $handle "     - position along the edge (um)"
-foreach row [lsort -real -index 1 [lsort -integer -index 0 $rows]] {
+foreach row [lsort -integer -index 0 [lsort -real -index 1 $rows]] {
   lassign $row rank first edge base count layers low high
   if {$count == 1} {
     set span [format %.2f $low]

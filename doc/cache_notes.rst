@@ -1,10 +1,10 @@
 Context cache notes
 ===================
 
-These notes record how ``aswan_context_cache``, ``aswan_miss_table`` and
-``aswan_mem_if`` behave where the plan leaves a choice. Everything here is
-seen at the unit ports or at ``m_axi_``, so the specification has to state it
-for the testbench to check it.
+The context cache is built from ``aswan_context_cache``,
+``aswan_miss_table`` and ``aswan_mem_if``. Where the specification leaves a
+choice, the rules below are the ones the RTL takes. Each is seen at the unit
+ports or at ``m_axi_``, so the testbench can check it.
 
 Pipeline
 --------

@@ -8,7 +8,7 @@ of the plan found the six cases S1 to S6, and the first global route gave
 S7, a floorplan change reviewed the same way. Their fixes are now in the
 specification. The first whole sign-off run of the frozen RTL (run
 ``routed-signoff``) and the plan for closing it were then read the same way,
-which gave C1 to C7. Testbench runs are named by their ``+test=`` argument, Murphi
+which gave C1 to C7. C8 was found while specifying where requests meet. Testbench runs are named by their ``+test=`` argument, Murphi
 models by their file, and flow runs by their record in ``runs/``.
 
 Plan review
@@ -331,3 +331,14 @@ open.
        sections Outline and Planned size).
      - utilization check on the floorplan database, open (the check still
        reads the placed database)
+   * - C8
+     - A flush (``COMMAND[0]``) written while the memory test runs, or in
+       the same write as a start from idle, is not refused. The flush then
+       walks the tag words while the test owns the macros, so it can take
+       test background for valid dirty lines and write it to DRAM over
+       real contexts.
+     - medium
+     - The interface description forbids the case to software. A fix in
+       the RTL would ignore a flush while ``STATUS[4]`` is high or a start
+       is taken in the same write, which needs a change after RTL freeze.
+     - bench case with a flush during the test, open

@@ -1,13 +1,12 @@
 aswan_rohcd interface
 =====================
 
-This note specifies what is seen at the ports and registers of
-``aswan_rohcd``: the ports, the streams and the context memory port, the
-register map, the packet formats with the rules they are decoded by, and the
-outcome wherever two requests meet on one address or resource. Signals are
-active high unless their name ends in ``_n``. On every 64-bit stream byte 0
-of a beat is ``tdata[7:0]`` and ``tkeep[0]``, and multi-octet packet fields
-are in network byte order.
+``aswan_rohcd`` meets the modem on a 64-bit input stream, a 64-bit output
+stream, a 32-bit feedback port and an AXI4 master to the context table in
+DRAM, all on ``core_clk``, and on an AHB-Lite slave for its registers on
+``fabric_clk``. Signals are active high unless their name ends in ``_n``. On
+every 64-bit stream byte 0 of a beat is ``tdata[7:0]`` and ``tkeep[0]``, and
+multi-octet packet fields are in network byte order.
 
 Ports
 -----
@@ -1031,9 +1030,78 @@ cases of the design review.
    * - a refused BIST start or a BIST end in the cycle of a W1C write to
        ``STATUS``
      - The bit is set.
+   * - a flush command while ``STATUS[4]`` is high, or in the same write
+       as a BIST start
+     - Not allowed. Software issues a flush only while ``STATUS[4]`` is low
+       and never in the same write as ``COMMAND[1]``. The block does not
+       refuse such a flush: it walks the tag words while the test owns the
+       macros, so it can read test background as dirty lines and write it
+       to DRAM.
+   * - ``COMMAND[0]`` and ``COMMAND[1]`` set in one write, with the test not
+       running
+     - The start is judged as if written alone, from the state before the
+       write, and the flush runs as if written alone. With ``STATUS[0]`` at 1
+       the start is taken, which the row above forbids.
+   * - an AHB access while an earlier one is still in the bridge
+     - The earlier access holds ``ahb_hreadyout`` low until the core has
+       answered, so the next address phase waits on the bus. Accesses are
+       served one at a time in bus order, and each completes before the next
+       is sampled.
+   * - a start of the test in the cycle in which the block becomes idle
+     - Judged on ``STATUS[0]`` as sampled by the core in the cycle of the
+       write: either refused with ``STATUS[5]`` set, or started.
    * - a write to ``CONTEXT_BASE`` while bursts are in flight
      - Free: bursts in flight or issued around the write may use either base.
        Software writes it only while ``STATUS[0]`` is 1 and ``STATUS[2]`` is 0.
    * - a write to ``CTRL[1]`` during traffic
      - Free for IR packets already in the block. Later IR packets take the new
        mode.
+
+Shared memories
+~~~~~~~~~~~~~~~
+
+Each macro has one port, and where several units use it the port serves them
+in a fixed order. None of these orders can be seen at the block's ports
+except as timing, and none changes what a read returns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - memory
+     - requests, highest first
+     - outcome
+   * - pending packets (macros 5 to 8)
+     - ingress cell write, cache replay read, decoder read of IR header
+       cells, release read
+     - The ingress never waits. A read is granted only in a cycle without an
+       ingress write, to one requester, and its data appears two edges later.
+       A cell is read only after its packet's cells are written and before
+       the cell is freed, so a read never meets a write of the same cell.
+   * - descriptors (macro 9)
+     - ingress descriptor write, waiting-list link write, replay read
+     - A link is registered and written on the next edge without an ingress
+       write. A read is granted only when neither is pending, so it sees
+       every link made before its grant. The ingress write leaves the
+       successor bits alone and a link writes only those.
+   * - feedback queue (macro 10)
+     - record write, record read
+     - A write always wins. A record that finds the queue full (256) is
+       dropped and counted (event 13), even in a cycle in which a read would
+       free a slot. A read is issued only when the output register is empty,
+       so at most one record leaves every three cycles.
+   * - context data (macros 0 to 3)
+     - context write of an update, job read, fill beat write, victim or
+       flush read
+     - As in the specification (section Misses and ordering). A job that
+       reads a line while an update of it is in flight reads it again.
+   * - tags (macro 4)
+     - tag clear, dirty-bit write, fill tag write, flush clean write, victim
+       or flush tag read, lookup read
+     - Each write changes one way's bits only, and every tag write is merged
+       into a lookup of the same set that read the word before it.
+
+Within the flop state, an allocation and a release of the same packet-buffer
+cell or descriptor in one cycle leave it allocated, and a completion flag set
+and cleared in one cycle is left set. Neither can happen in normal operation,
+since a cell or descriptor is released only after its last use.

@@ -1,11 +1,10 @@
 Microarchitecture
 =================
 
-This note fixes what the units of aswan_rohcd exchange: the resets they
-share and the handshakes between them. The register map, the packet formats
-and the decoding rules are in the interface description. The types named
-here are in the package ``aswan_pkg``; the wiring is in the top module
-``aswan_rohcd``.
+The units of aswan_rohcd share three core-domain resets and pass work to
+each other through one-cycle pulses and valid and ready handshakes. The
+types named here are in the package ``aswan_pkg``, and the wiring is in the
+top module ``aswan_rohcd``.
 
 Resets
 ------

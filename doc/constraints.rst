@@ -46,7 +46,7 @@ Each exception below has its reason written beside it in the SDC, and the
 table repeats it. We counted the endpoints of each one with
 ``flow/count_exceptions.tcl`` in OpenROAD at the slow corner (kit Liberty of
 the standard cells and the four SRAM sizes), once on the synthesized netlist
-of commit 97ecf72 (79,593 cells, built here with ``make synth``) and once on
+of the frozen RTL (79,593 cells, built with ``make synth`` at commit 97ecf72) and once on
 the same netlist after scan replacement (``make scan``, 11,915 scan flops,
 chains not yet stitched)::
 

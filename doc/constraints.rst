@@ -44,11 +44,11 @@ Exceptions
 
 Each exception below has its reason written beside it in the SDC, and the
 table repeats it. We counted the endpoints of each one with
-``flow/count_exceptions.tcl`` in OpenROAD at the slow corner (kit Liberty of
-the standard cells and the four SRAM sizes), once on the synthesized netlist
-of the frozen RTL (79,593 cells, built with ``make synth`` at commit 97ecf72) and once on
-the same netlist after scan replacement (``make scan``, 11,915 scan flops,
-chains not yet stitched)::
+``flow/count_exceptions.tcl`` in OpenROAD at the slow corner (the kit's Liberty of
+the standard cells and the four SRAM sizes). We counted once on the
+synthesized netlist of the frozen RTL (79,593 cells, built with ``make synth``
+at commit 97ecf72) and once on the same netlist after scan replacement
+(``make scan``, 11,915 scan flops, chains not yet stitched)::
 
     MODE=func DESIGN_INPUT=build/flow/synth/aswan_rohcd.v \
       openroad -no_init -exit -threads 2 flow/count_exceptions.tcl

@@ -700,7 +700,7 @@ sizing parameter, is already at the floor of its range (16), and no unit
 carries function beyond what the specification asks. The planned size is
 therefore the frozen RTL's synthesized count, 79,593 cells, with neither
 padding nor cuts. The floorplan stage removes the synthesis buffers and
-splits the rest by unit (``build/flow/reports/cells_by_unit.txt``, from
+splits the cells by unit (``build/flow/reports/cells_by_unit.txt``, written by
 ``make synth`` and ``make floorplan`` at commit 97ecf72). The estimate
 column is the first plan's, for ``MISS_ENTRIES`` = 32.
 
@@ -812,8 +812,9 @@ column is the first plan's, for ``MISS_ENTRIES`` = 32.
      - 11,915
      -
 
-The total is 79,593 cells at synthesis, of which the floorplan stage removes
-the synthesis buffers, leaving 77,254. Scan replacement turns all 11,915
+The total is 79,593 cells at synthesis. The floorplan stage removes the
+synthesis buffers and gives each constant pin a tie cell of its own, which
+leaves 77,254. Scan replacement turns all 11,915
 flops into scan flops, and the clock tree, hold and timing repair and the
 spares add cells after the floorplan.
 
@@ -823,8 +824,8 @@ in flops: the decoder's job queue of three lines, the release queue of four
 Each miss entry costs about 420 cells (6,751 for 16 entries), so the 32 of
 the first plan would add about 6,700. The first synthesis
 (run ``first-synthesis``, ``MISS_ENTRIES`` = 32 and a release queue of
-eight) gave 106,045 cells. The release queue of four and ``MISS_ENTRIES`` at
-16 are the reductions that the specification allows, and both are taken. The
+eight) gave 106,045 cells. Since then the release queue was cut to four entries
+and ``MISS_ENTRIES`` set to 16, the floor of its range. The
 miss rate that the block can absorb scales with ``MISS_ENTRIES``.
 
 Supported packet formats

@@ -701,7 +701,7 @@ carries function beyond what the specification asks. The planned size is
 therefore the frozen RTL's synthesized count, 79,593 cells, with neither
 padding nor cuts. The floorplan stage removes the synthesis buffers and
 splits the cells by unit (``build/flow/reports/cells_by_unit.txt``, written by
-``make synth`` and ``make floorplan`` at commit 97ecf72). The estimate
+``make floorplan`` after ``make synth``, at commit 97ecf72). The estimate
 column is the first plan's, for ``MISS_ENTRIES`` = 32.
 
 .. list-table::

@@ -72,14 +72,18 @@ endef
 SCAN_FLUSH_NAME := $(basename $(notdir $(SCAN_FLUSH_ODB)))
 $(eval $(call SCAN_FLUSH_BUILD,$(SCAN_FLUSH_NAME),$(SCAN_FLUSH_ODB)))
 $(eval $(call SCAN_FLUSH_BUILD,scan_broken_cut,$(SCAN_BUILD)/scan_broken_cut.odb))
+$(eval $(call SCAN_FLUSH_BUILD,scan_broken_gate,$(SCAN_BUILD)/scan_broken_gate.odb))
 
 scan-flush: $(SCAN_BUILD)/$(SCAN_FLUSH_NAME)/aswan_scan_tb $(SCAN_REPORT)
 	$< $(SCAN_LENGTHS) > $(SCAN_BUILD)/flush_$(SCAN_FLUSH_NAME).log || { cat $(SCAN_BUILD)/flush_$(SCAN_FLUSH_NAME).log; exit 1; }
 	grep -E '^(chain|SCAN)' $(SCAN_BUILD)/flush_$(SCAN_FLUSH_NAME).log
 	grep -q '^SCAN FLUSH PASS' $(SCAN_BUILD)/flush_$(SCAN_FLUSH_NAME).log
 
-# The flush must fail on the netlist of the copy with a chain cut.
-scan-flush-fails: $(SCAN_BUILD)/scan_broken_cut/aswan_scan_tb $(SCAN_REPORT)
-	! $< $(SCAN_LENGTHS) > $(SCAN_BUILD)/flush_scan_broken_cut.log
-	grep -E '^(chain|SCAN)' $(SCAN_BUILD)/flush_scan_broken_cut.log
-	grep -q '^SCAN FLUSH FAIL' $(SCAN_BUILD)/flush_scan_broken_cut.log
+# The flush must fail on the netlist of the copy with a chain cut, and on the
+# copy whose BIST clock gate ignores scan_en.
+scan-flush-fails: $(foreach break,cut gate,$(SCAN_BUILD)/scan_broken_$(break)/aswan_scan_tb) $(SCAN_REPORT)
+	for break in cut gate; do \
+	  ! $(SCAN_BUILD)/scan_broken_$$break/aswan_scan_tb $(SCAN_LENGTHS) > $(SCAN_BUILD)/flush_scan_broken_$$break.log || exit 1; \
+	  grep -E '^(chain|SCAN)' $(SCAN_BUILD)/flush_scan_broken_$$break.log; \
+	  grep -q '^SCAN FLUSH FAIL' $(SCAN_BUILD)/flush_scan_broken_$$break.log || exit 1; \
+	done

@@ -107,8 +107,31 @@ switch $::env(SCAN_BREAK) {
     $load disconnect
     $load connect $output
   }
+  gate {
+    # The BIST clock gate ignores scan_en: its SCE pin moves to a tie-low
+    # output, so in shift the gated flops follow the shifted BIST state.
+    set gates [lmap inst [$block getInsts] {
+      expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? $inst : [continue]}
+    }]
+    if {[llength $gates] != 1} {
+      error "expected one clock gate cell, found [llength $gates]"
+    }
+    set low NULL
+    foreach inst [$block getInsts] {
+      if {[string match sg13g2_tielo* [[$inst getMaster] getName]]} {
+        set low [[$inst findITerm L_LO] getNet]
+        break
+      }
+    }
+    if {$low eq "NULL"} {
+      error "no tie-low cell found"
+    }
+    set pin [[lindex $gates 0] findITerm SCE]
+    $pin disconnect
+    $pin connect $low
+  }
   default {
-    error "SCAN_BREAK must be cut, swap or sync"
+    error "SCAN_BREAK must be cut, swap, sync or gate"
   }
 }
 

@@ -61,6 +61,7 @@ CMD_NO_MISSES = 0x14     # no miss since the last counter check
 CMD_MIN_WAITING = 0x15   # at least a32 packets taken whole and not yet output
 CMD_MAX_PENDING = 0x16   # at most a32 outputs still expected
 CMD_MISS_PAIR = 0x17     # a16 0 notes the hit and miss counters, 1 checks the pair since, a32 1 if its first misses
+CMD_EXACT_LATENCY = 0x18  # a16 1: every measured packet takes exactly a32 cycles, 0 ends the check
 
 # RESET TRIGGERS (a32[31:24]); a32[15:0] is the point, a32[23:16] extra cycles of length
 TRIGGER_CYCLES = 0
@@ -276,6 +277,11 @@ def case_throughput():
     return case
 
 
+# Cycles from the header beat to the first output beat of a UO hit without
+# contention: the beat is in the output register at edge 10.
+HIT_LATENCY = 10
+
+
 def case_latency():
     case = Case("latency", 102, base=0x00020000)
     case.cmd(CMD_SOURCE, 0)
@@ -289,6 +295,7 @@ def case_latency():
     case.cmd(CMD_SYNC)
     case.cmd(CMD_COUNTERS, 0, CHECKED_EVENTS)
     case.cmd(CMD_MARK, 0, 1)
+    case.cmd(CMD_EXACT_LATENCY, 1, HIT_LATENCY)
     for ctx_id in flows * 2:
         case.packet(ctx_id, payload=case.payload(case.rng.randint(0, 30)), gap=48, measure=True, uo_only=True)
     case.cmd(CMD_SYNC)
@@ -307,6 +314,17 @@ def case_latency():
         case.packet(ctx_id, payload=case.payload(case.rng.randint(0, 7)), gap=60, measure=True, uo_only=True,
                     prefer=("UOR-2", "UOR-2-ID", "UOR-2-TS", "UO-1", "UO-1-ID", "UO-1-TS"))
     case.cmd(CMD_SYNC)
+
+    # Pairs of flows whose lines are already dirty, the second header beat taken
+    # 7 to 13 cycles after the first. At 10 cycles the second lookup falls on
+    # the first packet's edge 11, where only a clean line takes the tag macro.
+    case.cmd(CMD_MARK, 0, 5)
+    for index, gap in enumerate(range(6, 12)):
+        case.packet(flows[index], payload=case.payload(case.rng.randint(0, 2)), gap=60, measure=True, uo_only=True)
+        case.packet(flows[index + 6], payload=case.payload(case.rng.randint(0, 2)), gap=gap, measure=True,
+                    uo_only=True)
+    case.cmd(CMD_SYNC)
+    case.cmd(CMD_EXACT_LATENCY, 0)
     case.cmd(CMD_NO_MISSES)
     case.cmd(CMD_COUNTERS, 0, CHECKED_EVENTS)
     case.final()

@@ -59,6 +59,7 @@ module aswan_rohcd_tb;
   localparam int CMD_MIN_WAITING = 8'h15;
   localparam int CMD_MAX_PENDING = 8'h16;
   localparam int CMD_MISS_PAIR = 8'h17;
+  localparam int CMD_EXACT_LATENCY = 8'h18;
 
   localparam int TRIGGER_CYCLES = 0;
   localparam int TRIGGER_FILL = 1;
@@ -349,6 +350,7 @@ module aswan_rohcd_tb;
   int latency_min = -1;
   bit verbose = 0;
   int latency_count = 0;
+  int exact_latency = -1;   // every measured packet must take exactly this, when set
   int measured = 0;
   int measure_first = -1;
   int measure_end = 0;
@@ -526,6 +528,10 @@ module aswan_rohcd_tb;
         end
         if (latency_min < 0 || latency < latency_min) begin
           latency_min = latency;
+        end
+        if (exact_latency >= 0 && latency != exact_latency) begin
+          fail($sformatf("packet %0d of ID %0d: first output beat %0d cycles after its header beat, expected %0d",
+                         packet, out_ctx, latency, exact_latency));
         end
         if (verbose) begin
           $display("latency %0d: packet %0d of ID %0d, header beat at %0d, first output valid at %0d", latency,
@@ -1425,6 +1431,7 @@ module aswan_rohcd_tb;
         end
       end
       CMD_MISS_PAIR: miss_pair(a16, a32);
+      CMD_EXACT_LATENCY: exact_latency = a16 != 0 ? int'(a32) : -1;
       default: fail($sformatf("unknown command %0d", opcode));
     endcase
   endtask

@@ -62,6 +62,7 @@ CMD_MIN_WAITING = 0x15   # at least a32 packets taken whole and not yet output
 CMD_MAX_PENDING = 0x16   # at most a32 outputs still expected
 CMD_MISS_PAIR = 0x17     # a16 0 notes the hit and miss counters, 1 checks the pair since, a32 1 if its first misses
 CMD_EXACT_LATENCY = 0x18  # a16 1: every measured packet takes exactly a32 cycles, 0 ends the check
+CMD_IDLE_PROBE = 0x19    # a16 1 holds the next packet's last beat, 2 closes the ingress, reads STATUS, sends the beat at a32
 
 # RESET TRIGGERS (a32[31:24]); a32[15:0] is the point, a32[23:16] extra cycles of length
 TRIGGER_CYCLES = 0
@@ -1092,6 +1093,19 @@ def case_bist():
     case.cmd(CMD_MAX_PENDING, 0, 255)
     case.cmd(CMD_DRAM_HOLD, 0, deep)
     case.cmd(CMD_SYNC)
+    case.cmd(CMD_COUNTERS, 0, CHECKED_EVENTS)
+
+    # STATUS read as an IR enters with the ingress closing behind it and no line dirty. The
+    # read starts 12 cycles after a fabric edge and the last beat 0 to 23 cycles after it, so
+    # one of them samples STATUS in the cycle that the lookup enters the cache.
+    case.cmd(CMD_MARK, 0, 9)
+    probe = distinct_ids(rng, 1, avoid=list(case.ctx))[0]
+    case.new_flow(probe, omode=1)
+    for offset in range(24):
+        case.cmd(CMD_FLUSH)
+        case.cmd(CMD_IDLE_PROBE, 1)
+        case.packet(probe, kind="IR", payload=case.payload(rng.randint(0, 8)))
+        case.cmd(CMD_IDLE_PROBE, 2, offset)
     case.cmd(CMD_COUNTERS, 0, CHECKED_EVENTS)
     case.final()
     return case

@@ -26,6 +26,7 @@ module aswan_axis_source (
   int wait_cycles = 0;
   bit gap_served = 0;
   bit hold_new = 0;       // present no new first beat
+  bit hold_last = 0;      // present no last beat
   bit junk = 0;           // random values while every reset is asserted
   bit in_packet = 0;      // a first beat went out and its last has not
   bit drop_all = 0;       // the source itself is reset: everything queued goes
@@ -84,6 +85,11 @@ module aswan_axis_source (
     return dropped;
   endfunction
 
+  // True when only a held last beat is left to send.
+  function automatic bit at_held_last();
+    return hold_last && !tvalid && queue.size() == 1 && queue[0].last;
+  endfunction
+
   // True when a reset may be asserted without withdrawing an offered first beat.
   function automatic bit at_safe_point();
     return !(tvalid && first);
@@ -115,7 +121,7 @@ module aswan_axis_source (
       if (!tvalid || tready) begin
         if (wait_cycles > 0) begin
           wait_cycles = wait_cycles - 1;
-        end else if (queue.size() > 0 && !(hold_new && queue[0].first)) begin
+        end else if (queue.size() > 0 && !(hold_new && queue[0].first) && !(hold_last && queue[0].last)) begin
           if (queue[0].first && queue[0].gap > 0 && !gap_served) begin
             wait_cycles = queue[0].gap - 1;
             gap_served = 1'b1;

@@ -60,6 +60,7 @@ module aswan_rohcd_tb;
   localparam int CMD_MAX_PENDING = 8'h16;
   localparam int CMD_MISS_PAIR = 8'h17;
   localparam int CMD_EXACT_LATENCY = 8'h18;
+  localparam int CMD_IDLE_PROBE = 8'h19;
 
   localparam int TRIGGER_CYCLES = 0;
   localparam int TRIGGER_FILL = 1;
@@ -1231,6 +1232,47 @@ module aswan_rohcd_tb;
     bist_run_and_check();
   endtask
 
+  // IDLE WHILE A PACKET ENTERS
+  // The packet before this probe is held at its last beat and the ingress is closed behind it.
+  // From a rising fabric_clk edge, STATUS is read after PROBE_READ core cycles and the last beat
+  // goes out after offset cycles. STATUS[0] must stay low until the packet's output and record
+  // have left the block.
+  localparam int PROBE_READ = 12;
+
+  task automatic idle_probe(input int offset);
+    logic [31:0] data;
+    int start = cycle;
+    while (!u_source.at_held_last()) begin
+      @(posedge core_clk);
+      if (cycle - start > 4000) begin
+        fail("idle probe: the held packet never reached its last beat");
+        u_source.hold_last = 0;
+        return;
+      end
+    end
+    write_ctrl(ctrl_shadow | 32'h1);
+    @(posedge fabric_clk);
+    fork
+      begin
+        wait_core_edges(PROBE_READ);
+        reg_read(REG_STATUS, data);
+      end
+      begin
+        wait_core_edges(offset);
+        u_source.hold_last = 0;
+      end
+    join
+    if (verbose) begin
+      $display("idle probe %0d: STATUS %h at cycle %0d, %0d outputs pending", offset, data, cycle, pending_outputs);
+    end
+    if (data[0] && (pending_outputs != 0 || pending_records != 0)) begin
+      fail($sformatf("idle probe %0d: STATUS %h reads idle with %0d outputs and %0d records still to come", offset,
+                     data, pending_outputs, pending_records));
+    end
+    sync_all();
+    write_ctrl(ctrl_shadow & ~32'h1);
+  endtask
+
   // CASE FILES
   task automatic run_case(input string name);
     string path = {"tests/cases/", name, ".hex"};
@@ -1432,6 +1474,13 @@ module aswan_rohcd_tb;
       end
       CMD_MISS_PAIR: miss_pair(a16, a32);
       CMD_EXACT_LATENCY: exact_latency = a16 != 0 ? int'(a32) : -1;
+      CMD_IDLE_PROBE: begin
+        if (a16 == 1) begin
+          u_source.hold_last = 1;
+        end else begin
+          idle_probe(int'(a32));
+        end
+      end
       default: fail($sformatf("unknown command %0d", opcode));
     endcase
   endtask

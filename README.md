@@ -33,7 +33,7 @@ threads. The later commits change only documents.
 | hit throughput | at most 8.0 cycles per packet | 8.0 | signoff bench, routed-signoff run (47a7583) |
 | hit latency | at most 14 cycles | 10 | same run |
 | bench runs | all pass | 16 of 16 items | same run |
-| mutants | 85% of 30, 70% of 20 | 26 of 30 (86.7%), 16 of 20 (80%) | same run |
+| mutants | 85% of 30, 70% of 20 | 27 of 30 (90%), 18 of 20 (90%) | `make mutants` on bd48c15, doc/mutants.rst |
 | coverage | 90% lines and branches | 99.5% lines, 99.1% branches | same run |
 | four-state outputs after reset | none unknown | pass | `make xcheck`, same run |
 | cells | about 32,000 placed (estimate), at most 96,000 synthesized | 79,593 synthesized, 91,193 placed | same run; estimate missed |
@@ -88,13 +88,13 @@ Open items, each with its figure in the runs records:
   pdngen stopped with PDN-0179 on every stack from Metal1 to TopMetal1 beside
   a Metal5 strap. The feed points lie on the Metal5 bars, with no TopMetal1
   landing pad of their own.
-- Eight mutants survive the bench. Each was traced to behaviour that the
-  ports do not show: the BIST address while the macro is disabled, the job
-  queue's patch compare (which never fires, since the cache forwards every
-  update), the bridge reset synchroniser's first stage, the BIST clock
-  gate's scan enable, an extra dirty-bit write, the lost-line flag on a fill
-  that already writes zeros, the decoder's bad-type flag (bad types never
-  reach it) and one idle term covered by the others.
+- Five mutants survive the bench. Each is argued in doc/mutants.rst as
+  behaviour that the ports do not show: the BIST address while the macro is
+  disabled, the job queue's patch compare, the bridge reset synchroniser's
+  first stage, the lost-line flag on a fill that already writes zeros, and
+  the decoder's bad-type flag. The extra dirty-bit write and the idle term
+  now have tests, and the scan flush fails on a BIST clock gate that ignores
+  `scan_en`.
 - runs/signoff.csv holds the figures of the run at 47a7583. The shift
   constraints changed after it, so the next run's slack figures will move
   and must be recorded again.
@@ -110,7 +110,7 @@ Open items, each with its figure in the runs records:
 | `flow/` | constraints by mode, ORFS synthesis settings, the project's OpenROAD stages and their make rules |
 | `scripts/` | floorplan, scan, spare, decap, utilization and current-density checks, fill, feed points, layout pictures |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `doc/` | specification, interface, integration notes, design review, unit notes |
+| `doc/` | specification, interface, integration notes, design review, unit notes, mutants |
 | `runs/` | table and records of the runs that decided something |
 
 ## Tools

@@ -41,20 +41,23 @@ the value it already holds. Its counterpart, a gate that ignores
        hit pipeline's 10 cycles and sends pairs of dirty-line flows 7 to 13
        cycles apart
      - the copy gives 11 cycles for the packet taken 10 cycles after the
-       first of its pair (``BENCH FAIL packet 103 of ID 1461``)
+       first of its pair (``BENCH FAIL packet 103 of ID 1461``), and the
+       mutants check of ``bd48c15`` catches it in ``test=latency``
    * - 108 (control)
      - ``aswan_context_cache``: ``idle`` ignores the hold register and the
        first tag stage
      - caught by the registers run, which now reads ``STATUS`` while an IR
        enters with the ingress closing behind it, at 24 offsets
      - the copy reads ``STATUS`` 0x89 at offset 15 with the IR's output still
-       to come (``BENCH FAIL idle probe 15``)
+       to come (``BENCH FAIL idle probe 15``), and the mutants check of
+       ``bd48c15`` catches it in ``test=registers``
    * - BIST clock gate (not drawn)
      - ``aswan_clock_gate``: ``SCE`` tied low, so the gate ignores
        ``scan_en``
      - caught by the scan flush, which must now fail on a copy of the
        stitched database with that pin on a tie-low output
-     - 22 of 32 chains fail on the copy, the intact database passes
+     - ``make scan-flush-fails``: 22 of 32 chains fail on the copy, and the
+       intact stitched database passes ``make scan-flush``
    * - 0 (all)
      - ``aswan_mbist``: ``cmd_addr[2]`` set in every state but ``RUN``
      - argued below

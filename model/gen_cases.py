@@ -61,6 +61,8 @@ CMD_NO_MISSES = 0x14     # no miss since the last counter check
 CMD_MIN_WAITING = 0x15   # at least a32 packets taken whole and not yet output
 CMD_MAX_PENDING = 0x16   # at most a32 outputs still expected
 CMD_MISS_PAIR = 0x17     # a16 0 notes the hit and miss counters, 1 checks the pair since, a32 1 if its first misses
+CMD_EXACT_LATENCY = 0x18  # a16 1: every measured packet takes exactly a32 cycles, 0 ends the check
+CMD_IDLE_PROBE = 0x19    # a16 1 holds the next packet's last beat, 2 closes the ingress, reads STATUS, sends the beat at a32
 
 # RESET TRIGGERS (a32[31:24]); a32[15:0] is the point, a32[23:16] extra cycles of length
 TRIGGER_CYCLES = 0
@@ -276,6 +278,11 @@ def case_throughput():
     return case
 
 
+# Cycles from the header beat to the first output beat of a UO hit without
+# contention: the beat is in the output register at edge 10.
+HIT_LATENCY = 10
+
+
 def case_latency():
     case = Case("latency", 102, base=0x00020000)
     case.cmd(CMD_SOURCE, 0)
@@ -289,6 +296,7 @@ def case_latency():
     case.cmd(CMD_SYNC)
     case.cmd(CMD_COUNTERS, 0, CHECKED_EVENTS)
     case.cmd(CMD_MARK, 0, 1)
+    case.cmd(CMD_EXACT_LATENCY, 1, HIT_LATENCY)
     for ctx_id in flows * 2:
         case.packet(ctx_id, payload=case.payload(case.rng.randint(0, 30)), gap=48, measure=True, uo_only=True)
     case.cmd(CMD_SYNC)
@@ -307,6 +315,17 @@ def case_latency():
         case.packet(ctx_id, payload=case.payload(case.rng.randint(0, 7)), gap=60, measure=True, uo_only=True,
                     prefer=("UOR-2", "UOR-2-ID", "UOR-2-TS", "UO-1", "UO-1-ID", "UO-1-TS"))
     case.cmd(CMD_SYNC)
+
+    # Pairs of flows whose lines are already dirty, the second header beat taken
+    # 7 to 13 cycles after the first. At 10 cycles the second lookup falls on
+    # the first packet's edge 11, where only a clean line takes the tag macro.
+    case.cmd(CMD_MARK, 0, 5)
+    for index, gap in enumerate(range(6, 12)):
+        case.packet(flows[index], payload=case.payload(case.rng.randint(0, 2)), gap=60, measure=True, uo_only=True)
+        case.packet(flows[index + 6], payload=case.payload(case.rng.randint(0, 2)), gap=gap, measure=True,
+                    uo_only=True)
+    case.cmd(CMD_SYNC)
+    case.cmd(CMD_EXACT_LATENCY, 0)
     case.cmd(CMD_NO_MISSES)
     case.cmd(CMD_COUNTERS, 0, CHECKED_EVENTS)
     case.final()
@@ -1074,6 +1093,19 @@ def case_bist():
     case.cmd(CMD_MAX_PENDING, 0, 255)
     case.cmd(CMD_DRAM_HOLD, 0, deep)
     case.cmd(CMD_SYNC)
+    case.cmd(CMD_COUNTERS, 0, CHECKED_EVENTS)
+
+    # STATUS read as an IR enters with the ingress closing behind it and no line dirty. The
+    # read starts 12 cycles after a fabric edge and the last beat 0 to 23 cycles after it, so
+    # one of them samples STATUS in the cycle that the lookup enters the cache.
+    case.cmd(CMD_MARK, 0, 9)
+    probe = distinct_ids(rng, 1, avoid=list(case.ctx))[0]
+    case.new_flow(probe, omode=1)
+    for offset in range(24):
+        case.cmd(CMD_FLUSH)
+        case.cmd(CMD_IDLE_PROBE, 1)
+        case.packet(probe, kind="IR", payload=case.payload(rng.randint(0, 8)))
+        case.cmd(CMD_IDLE_PROBE, 2, offset)
     case.cmd(CMD_COUNTERS, 0, CHECKED_EVENTS)
     case.final()
     return case

@@ -59,6 +59,8 @@ module aswan_rohcd_tb;
   localparam int CMD_MIN_WAITING = 8'h15;
   localparam int CMD_MAX_PENDING = 8'h16;
   localparam int CMD_MISS_PAIR = 8'h17;
+  localparam int CMD_EXACT_LATENCY = 8'h18;
+  localparam int CMD_IDLE_PROBE = 8'h19;
 
   localparam int TRIGGER_CYCLES = 0;
   localparam int TRIGGER_FILL = 1;
@@ -349,6 +351,7 @@ module aswan_rohcd_tb;
   int latency_min = -1;
   bit verbose = 0;
   int latency_count = 0;
+  int exact_latency = -1;   // every measured packet must take exactly this, when set
   int measured = 0;
   int measure_first = -1;
   int measure_end = 0;
@@ -526,6 +529,10 @@ module aswan_rohcd_tb;
         end
         if (latency_min < 0 || latency < latency_min) begin
           latency_min = latency;
+        end
+        if (exact_latency >= 0 && latency != exact_latency) begin
+          fail($sformatf("packet %0d of ID %0d: first output beat %0d cycles after its header beat, expected %0d",
+                         packet, out_ctx, latency, exact_latency));
         end
         if (verbose) begin
           $display("latency %0d: packet %0d of ID %0d, header beat at %0d, first output valid at %0d", latency,
@@ -1225,6 +1232,47 @@ module aswan_rohcd_tb;
     bist_run_and_check();
   endtask
 
+  // IDLE WHILE A PACKET ENTERS
+  // The packet before this probe is held at its last beat and the ingress is closed behind it.
+  // From a rising fabric_clk edge, STATUS is read after PROBE_READ core cycles and the last beat
+  // goes out after offset cycles. STATUS[0] must stay low until the packet's output and record
+  // have left the block.
+  localparam int PROBE_READ = 12;
+
+  task automatic idle_probe(input int offset);
+    logic [31:0] data;
+    int start = cycle;
+    while (!u_source.at_held_last()) begin
+      @(posedge core_clk);
+      if (cycle - start > 4000) begin
+        fail("idle probe: the held packet never reached its last beat");
+        u_source.hold_last = 0;
+        return;
+      end
+    end
+    write_ctrl(ctrl_shadow | 32'h1);
+    @(posedge fabric_clk);
+    fork
+      begin
+        wait_core_edges(PROBE_READ);
+        reg_read(REG_STATUS, data);
+      end
+      begin
+        wait_core_edges(offset);
+        u_source.hold_last = 0;
+      end
+    join
+    if (verbose) begin
+      $display("idle probe %0d: STATUS %h at cycle %0d, %0d outputs pending", offset, data, cycle, pending_outputs);
+    end
+    if (data[0] && (pending_outputs != 0 || pending_records != 0)) begin
+      fail($sformatf("idle probe %0d: STATUS %h reads idle with %0d outputs and %0d records still to come", offset,
+                     data, pending_outputs, pending_records));
+    end
+    sync_all();
+    write_ctrl(ctrl_shadow & ~32'h1);
+  endtask
+
   // CASE FILES
   task automatic run_case(input string name);
     string path = {"tests/cases/", name, ".hex"};
@@ -1425,6 +1473,14 @@ module aswan_rohcd_tb;
         end
       end
       CMD_MISS_PAIR: miss_pair(a16, a32);
+      CMD_EXACT_LATENCY: exact_latency = a16 != 0 ? int'(a32) : -1;
+      CMD_IDLE_PROBE: begin
+        if (a16 == 1) begin
+          u_source.hold_last = 1;
+        end else begin
+          idle_probe(int'(a32));
+        end
+      end
       default: fail($sformatf("unknown command %0d", opcode));
     endcase
   endtask

@@ -4,15 +4,22 @@ set kind $::env(READBACK_KIND)
 set problems {}
 
 # Every message of the tool while it reads a view is kept, and any warning
-# or error fails the read-back, as for the mode constraints.
-proc read_strictly {what script} {
+# or error other than the named ones fails the read-back, as for the mode
+# constraints.
+proc read_strictly {what script {expected {}}} {
   utl::teeStringBegin
   set failed [catch {uplevel 1 $script} result]
   set messages [utl::teeStringEnd]
   if {$failed} {
     error "$what: $result"
   }
-  set found [regexp -all -inline -line {^.*\[(?:WARNING|ERROR) [A-Z]+-[0-9]+\].*$} $messages]
+  set found {}
+  foreach line [regexp -all -inline -line {^.*\[(?:WARNING|ERROR) [A-Z]+-[0-9]+\].*$} $messages] {
+    regexp {\[(?:WARNING|ERROR) ([A-Z]+-[0-9]+)\]} $line -> id
+    if {$id ni $expected} {
+      lappend found $line
+    }
+  }
   if {[llength $found]} {
     error "$what does not read cleanly ([llength $found] warnings or errors), first: [lindex $found 0]"
   }
@@ -31,7 +38,7 @@ proc finish {what} {
 }
 
 # The kit's views of every SRAM that the netlist instantiates, at one corner.
-proc read_kit_views {netlist corner} {
+proc read_kit_views {netlist corner {with_liberty 1}} {
   global platform_dir sram_dir
   set corners {
     slow {slow_1p08V_125C slow_1p08V_125C}
@@ -44,10 +51,14 @@ proc read_kit_views {netlist corner} {
   close $handle
   read_strictly "technology LEF" {read_lef $platform_dir/lef/sg13g2_tech.lef}
   read_strictly "standard-cell LEF" {read_lef $platform_dir/lef/sg13g2_stdcell.lef}
-  read_strictly "standard-cell Liberty" {read_liberty $platform_dir/lib/sg13g2_stdcell_$cells.lib}
   foreach sram $srams {
     read_strictly "$sram LEF" {read_lef $sram_dir/lef/$sram.lef}
-    read_strictly "$sram Liberty" {read_liberty $sram_dir/lib/${sram}_$macros.lib}
+  }
+  if {$with_liberty} {
+    read_strictly "standard-cell Liberty" {read_liberty $platform_dir/lib/sg13g2_stdcell_$cells.lib}
+    foreach sram $srams {
+      read_strictly "$sram Liberty" {read_liberty $sram_dir/lib/${sram}_$macros.lib}
+    }
   }
 }
 
@@ -113,7 +124,9 @@ switch $kind {
     # Each Liberty view has the LEF's pins with the same directions, and its
     # supply pins are pg_pins.
     foreach liberty $::env(VIEW_LIBERTY) {
-      read_strictly $liberty {read_liberty $liberty}
+      if {[catch {read_strictly $liberty {read_liberty $liberty}} message]} {
+        problem $message
+      }
       set cell_name [file rootname [file tail $liberty]]/aswan_rohcd
       set cells [get_lib_cells -quiet $cell_name]
       if {[llength $cells] != 1} {
@@ -222,6 +235,32 @@ switch $kind {
     puts "INFO [llength [$block getInsts]] instances, [llength [$block getBTerms]] ports"
     finish "netlist read-back"
   }
+  supply_netlist {
+    # NETLIST WITH SUPPLIES
+    # The kit's standard-cell Liberty has no pg_pins, so this netlist is
+    # linked against the LEF views alone, which have the supply pins. Every
+    # master then lacks a Liberty cell (ORD-2011), which is expected here.
+    set netlist $::env(VIEW_NETLIST)
+    read_kit_views $netlist slow 0
+    read_strictly $netlist {read_verilog $netlist}
+    read_strictly "link of $netlist" {link_design aswan_rohcd} ORD-2011
+    set block [ord::get_db_block]
+    set open 0
+    foreach inst [$block getInsts] {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+          if {[incr open] <= 10} {
+            problem "[$inst getName]/[[$iterm getMTerm] getName] has no supply net"
+          }
+        }
+      }
+    }
+    if {$open > 10} {
+      problem "$open supply pins in all have no net"
+    }
+    puts "INFO [llength [$block getInsts]] instances, [llength [$block getBTerms]] ports"
+    finish "netlist with supplies read-back"
+  }
   timing {
     # CONSTRAINTS AND PARASITICS
     # One mode and one corner in a session, as the sign-off times them.
@@ -235,17 +274,41 @@ switch $kind {
     read_strictly $::env(VIEW_SDC) {read_sdc $::env(VIEW_SDC)}
     read_strictly $spef {read_spef $spef}
 
-    # Every net with a driver and a load has parasitics.
-    sta::redirect_string_begin
-    report_parasitic_annotation -report_unannotated
-    set annotation [sta::redirect_string_end]
-    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-      error "report_parasitic_annotation gave no count: $annotation"
+    # Every driver with a load has parasitics. Spare cells and unread inputs
+    # drive nothing.
+    set annotation_file [file rootname $::env(VIEW_REPORT)]_unannotated.txt
+    report_parasitic_annotation -report_unannotated > $annotation_file
+    set handle [open $annotation_file]
+    set annotation [read $handle]
+    close $handle
+    if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers\.\n(.*)$} $annotation \
+          -> count drivers partial partial_drivers]} {
+      error "$annotation_file cannot be read"
     }
-    if {$unannotated} {
-      problem "$unannotated drivers have no parasitics in $spef"
-      puts [string range $annotation 0 2000]
+    if {$partial} {
+      problem "$partial drivers have parasitics on part of their net in $spef"
     }
+    set drivers [lmap line [split [string trim $drivers] \n] {string trim $line}]
+    if {[llength $drivers] != $count} {
+      error "report_parasitic_annotation listed [llength $drivers] of $count unannotated drivers"
+    }
+    set unloaded 0
+    foreach driver $drivers {
+      if {[llength [get_pins -quiet $driver]] == 1} {
+        set net [get_nets -quiet -of_objects [get_pins $driver]]
+      } elseif {[llength [get_ports -quiet $driver]] == 1} {
+        set net [get_nets -quiet $driver]
+      } else {
+        error "unannotated driver $driver is neither a pin nor a port"
+      }
+      if {$net in {"" NULL} || (![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+                              && ![llength [get_ports -quiet -of_objects $net -filter "direction == output"]])} {
+        incr unloaded
+      } else {
+        problem "$driver drives a load and has no parasitics in $spef"
+      }
+    }
+    puts "INFO $count drivers without parasitics, $unloaded of them without a load"
 
     # TIMING REPORTS
     set report [open $::env(VIEW_REPORT) w]

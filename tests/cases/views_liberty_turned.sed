@@ -1,0 +1,1 @@
+/^ *pin("m_axis_tvalid") {$/,/direction/s/direction : output;/direction : input;/

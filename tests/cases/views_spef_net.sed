@@ -1,0 +1,1 @@
+0,/^\*D_NET \([^ ]*\) /s//*D_NET \1_net_renamed /

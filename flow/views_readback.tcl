@@ -293,6 +293,7 @@ switch $kind {
       error "report_parasitic_annotation listed [llength $drivers] of $count unannotated drivers"
     }
     set unloaded 0
+    set loaded {}
     foreach driver $drivers {
       if {[llength [get_pins -quiet $driver]] == 1} {
         set net [get_nets -quiet -of_objects [get_pins $driver]]
@@ -305,8 +306,11 @@ switch $kind {
                               && ![llength [get_ports -quiet -of_objects $net -filter "direction == output"]])} {
         incr unloaded
       } else {
-        problem "$driver drives a load and has no parasitics in $spef"
+        lappend loaded $driver
       }
+    }
+    if {[llength $loaded]} {
+      problem "[llength $loaded] drivers with a load have no parasitics in $spef, first: [lrange $loaded 0 9]"
     }
     puts "INFO $count drivers without parasitics, $unloaded of them without a load"
 

@@ -43,7 +43,9 @@ proc tree_of {iterm} {
 }
 
 set trees {}
+set slews {}
 foreach pin [all_registers -clock_pins] {
+  lappend slews [list [get_property $pin slew_max_rise] [get_full_name $pin]]
   set iterm [sta::sta_to_db_pin $pin]
   set root [tree_of $iterm]
   if {$root ni {undriven loop} && [string match "*Inst*" $root]} {
@@ -76,5 +78,17 @@ foreach root [lsort [dict keys $trees]] {
   set earliest [tcl::mathfunc::min {*}$early]
   puts $report [format "%-60s %6d %8.3f %8.3f %8.3f %8.0f" [string range $root 0 59] [llength $late] \
     $latest $earliest [expr {$latest - $earliest}] [expr {1000 * [tcl::mathfunc::max {*}$slew]}]]
+}
+
+# WORST CLOCK PINS
+puts $report "\nslowest clock edges at register clock pins (ps), with the driver of the leaf net"
+foreach entry [lrange [lsort -real -decreasing -index 0 $slews] 0 9] {
+  lassign $entry slew name
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  set driver [[$iterm getNet] getFirstOutput]
+  set box [[$iterm getInst] getBBox]
+  set from [expr {$driver eq "NULL" ? "none" : [[$driver getInst] getName]}]
+  puts $report [format "%8.0f %s at (%.1f, %.1f) from %s" [expr {1000 * $slew}] $name \
+    [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] $from]
 }
 close $report

@@ -20,42 +20,26 @@ clock_tree_synthesis \
   -repair_clock_nets \
   -dont_use_dummy_load
 
-# TREE BUFFERS BY THEIR SINKS
+# LEAF BUFFERS BY THEIR SINKS
 # Where the tree builder put a buffer over a macro, legalization moved it to
 # the nearest free row, up to 600 um from its sinks and across the macro
-# (497 ps edges on one leaf, 0.9 ns of extra latency on a BIST branch).
-# From the leaves up, each tree buffer that stands more than 60 um from the
-# middle of its sinks is moved there, so that the long wire is its input,
-# driven by a larger buffer of the level above.
+# (497 ps edges on one leaf of the last routed run). Each leaf buffer that
+# stands more than 100 um from the middle of its registers is moved there,
+# so that the long wire is its input. Moving the upper levels as well (450
+# buffers at 60 um) left trunk nets of up to 0.5 pF and 1 ns of extra
+# latency at global route, so they stay where the tree builder put them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set far [expr {60 * $dbu}]
-set tree_buffers {}
+set far [expr {100 * $dbu}]
+set leaf_buffers {}
 foreach inst [$block getInsts] {
-  if {[string match clkbuf_* [$inst getName]]} {
-    lappend tree_buffers $inst
+  if {[string match clkbuf_leaf_* [$inst getName]]} {
+    lappend leaf_buffers $inst
   }
 }
 
-proc tree_depth {inst} {
-  set depth 0
-  while {1} {
-    set pin [$inst findITerm A]
-    if {$pin eq "NULL" || [set input [$pin getNet]] eq "NULL" || [set driver [$input getFirstOutput]] eq "NULL"} {
-      return $depth
-    }
-    set inst [$driver getInst]
-    incr depth
-    if {$depth > 64} {
-      return $depth
-    }
-  }
-}
-
-set by_depth [lsort -integer -decreasing -index 0 [lmap inst $tree_buffers {list [tree_depth $inst] $inst}]]
 set moved 0
-foreach entry $by_depth {
-  set inst [lindex $entry 1]
+foreach inst $leaf_buffers {
   set output [[$inst findITerm X] getNet]
   if {$output eq "NULL"} {
     continue
@@ -86,7 +70,7 @@ foreach entry $by_depth {
     incr moved
   }
 }
-puts "Moved $moved of [llength $tree_buffers] tree buffers to their sinks"
+puts "Moved $moved of [llength $leaf_buffers] leaf buffers to their registers"
 # repair_clock_nets crashed here (signal 11 in RepairDesign::repairDriver),
 # so the moved buffers' input wires are judged by the clock report.
 detailed_placement
@@ -135,12 +119,24 @@ foreach inst $macros {
   if {$branch eq ""} {
     error "no clock branch near [get_full_name $inst] can take its clock pins"
   }
+  # A buffer beside the clock pins drives them, so that the branch's wire
+  # to the macro ends on a buffer input and the pins see a short net (the
+  # branch alone gave them up to 719 ps edges).
   set macro [sta::sta_to_db_inst $inst]
+  set index [llength $old_nets]
+  lassign [[$macro findITerm A_CLK] getAvgXY] found pin_x pin_y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clkbuf_macro_$index]
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  set local [odb::dbNet_create $block clknet_macro_$index]
+  $local setSigType CLOCK
+  [$buffer findITerm A] connect $branch
+  [$buffer findITerm X] connect $local
   foreach name {A_CLK A_BIST_CLK} {
     set pin [$macro findITerm $name]
     lappend old_nets [$pin getNet]
     $pin disconnect
-    $pin connect $branch
+    $pin connect $local
   }
 }
 

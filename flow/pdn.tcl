@@ -16,9 +16,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Metal1 rails reach the TopMetal1 straps through via stacks. The core has no
 # Metal5 mesh: pdngen builds no stack beside a Metal5 strap, which would leave
 # those rails unconnected. The feed bars below spread the current instead.
+# A rail segment carries the current of the cells between it and the middle
+# of the span to the next stack of its net. Every crossing has its stack, yet
+# at 100 um per net a rail under the decoder's CRC trees reached 84.6% of the
+# Metal1 limit, so the straps stand 75 um apart per net.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -pitch 100.0 -offset 25.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -pitch 75.0 -offset 25.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # SRAM GRIDS

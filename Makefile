@@ -39,7 +39,7 @@ early: $(EARLY_ODB)
 OWN_CHECKS := antenna-gds utilization-check utilization-check-fails \
 	spares-check spares-check-fails decap-check decap-check-fails \
 	scan-check scan-check-fails scan-flush scan-flush-fails xcheck \
-	floorplan-check floorplan-check-fails current-density-fails
+	floorplan-check floorplan-check-fails current-density-fails views-readback-fails
 OWN_CHECK = if $(MAKE) --no-print-directory $(1) SCAN_CHECK_ODB=$(FINAL_ODB) FLOORPLAN_ODB=$(FINAL_ODB) \
 	  SPARES_CHECK_ODB=$(FINAL_ODB) DECAP_CHECK_ODB=$(FINAL_ODB) > build/own-$(1).log 2>&1; \
 	then echo "PASS $(1)" >> build/signoff-own.txt; \
@@ -58,6 +58,7 @@ signoff: gds views
 	wait $$run || status=1; \
 	tail -n 40 build/signoff-run.log; \
 	$(call OWN_CHECK,current-density); \
+	$(call OWN_CHECK,views-ir); \
 	cat build/signoff-own.txt; \
 	exit $$status
 

@@ -71,8 +71,53 @@ foreach inst $leaf_buffers {
   }
 }
 puts "Moved $moved of [llength $leaf_buffers] leaf buffers to their registers"
-# repair_clock_nets crashed here (signal 11 in RepairDesign::repairDriver),
-# so the moved buffers' input wires are judged by the clock report.
+
+# REGISTERS ON UPPER TREE LEVELS
+# The tree builder hangs some registers directly on an upper level's net,
+# whose wire runs on to the next level's buffers (686 and 311 ps edges at
+# such registers). A buffer placed among the registers of each such net
+# takes them over.
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set added 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]
+      || [string match clkbuf_leaf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set loads {}
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver || [string match clkbuf_* [[$iterm getInst] getName]] || [$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend loads $iterm
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $loads]} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_sinks_$added]
+  $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  $buffer setPlacementStatus PLACED
+  set sinks [odb::dbNet_create $block clknet_sinks_$added]
+  $sinks setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $sinks
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $sinks
+  incr added
+}
+puts "Added $added buffers among registers on upper tree levels"
+
+# repair_clock_nets crashed after the moves (signal 11 in
+# RepairDesign::repairDriver), so the moved buffers' input wires are judged
+# by the clock report.
 detailed_placement
 
 # Port budgets refer to the mean register arrival, which exists only now.

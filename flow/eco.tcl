@@ -103,8 +103,6 @@ global_route -start_incremental
 # route of the changed nets moves (0.045 ns of hold on the last routed run).
 repair_design
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10 -skip_last_gasp
-remove_rebuffer_chains
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10 -skip_last_gasp -skip_buffering
 # scan_en is left free for hold, so that shift paths are repaired too.
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.05

@@ -34,9 +34,9 @@ detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/7_2_groute_congestion_repair.rpt
 
 estimate_parasitics -global_routing
+# Chains of rebuffer cells are not removed here: remove_buffers stopped with
+# signal 11 in the global router's net callback.
 repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_passes 10 -skip_last_gasp
-remove_rebuffer_chains
-repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_passes 10 -skip_last_gasp -skip_buffering
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/7_2_groute_congestion_timing.rpt

@@ -19,10 +19,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # A rail segment carries the current of the cells between it and the middle
 # of the span to the next stack of its net. Every crossing has its stack, yet
 # at 100 um per net a rail under the decoder's CRC trees reached 84.6% of the
-# Metal1 limit, so the straps stand 75 um apart per net.
+# Metal1 limit, so the straps stand 75 um apart per net. Each stack is as
+# wide as its strap and closes the vertical Metal2 and Metal4 tracks under
+# it, so the straps are 4 um wide: 11% of the core under stacks, against 20%
+# with 10 um straps at 100 um.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -pitch 75.0 -offset 25.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.0 -offset 25.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # SRAM GRIDS

@@ -5,7 +5,7 @@ DECAP_ODB ?= $(FLOW_BUILD)/7_3_decap.odb
 ROUTED_ODB := $(FLOW_BUILD)/8_1_routed.odb
 ECO_ODB := $(FLOW_BUILD)/8_2_eco.odb
 
-.PHONY: cts groute droute eco clock-report
+.PHONY: cts groute droute eco clock-report calibrate-rc
 
 $(eval $(call stamp,cts,flow/cts.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,groute,flow/global_route.tcl $(FLOW_COMMON)))
@@ -45,3 +45,12 @@ clock-report: $(CLOCK_REPORT_ODB)
 	  $(call OPENROAD_STAGE,flow/clock_report.tcl,$<,$(FLOW_BUILD)/reports/clock_tree_$$corner.txt) || exit 1; \
 	done
 	cat $(FLOW_BUILD)/reports/clock_tree_*.txt
+
+# PARASITICS BEFORE AND AFTER ROUTING
+# Placement-estimated wire capacitance against the routed block's extraction.
+calibrate-rc: $(ROUTED_ODB)
+	test -f $(FLOW_BUILD)/8_1_routed_rc_slow.spef || \
+	  $(call OPENROAD_STAGE,flow/extract.tcl,$(ROUTED_ODB),$(FLOW_BUILD)/8_1_routed_rc)
+	export FLOW_SPEF=$(FLOW_BUILD)/8_1_routed_rc; \
+	  $(call OPENROAD_STAGE,flow/calibrate_rc.tcl,$(ROUTED_ODB),$(FLOW_BUILD)/reports/calibrate_rc.txt)
+	cat $(FLOW_BUILD)/reports/calibrate_rc.txt

@@ -583,18 +583,28 @@ Power grid
 The grid has these layers:
 
 - Metal1 rails, 0.44 um wide, along every row,
-- TopMetal1 vertical straps, 10 um wide at a 100 um pitch per net, with a
+- TopMetal1 vertical straps, 4 um wide at a 75 um pitch per net, with a
   via stack down to every rail they cross,
 - Metal5 horizontal straps over each SRAM, 2.2 um wide at a 16 um pitch,
   joined to the macro's Metal4 supply pins and to the TopMetal1 straps,
 - Metal5 feed bars, 12 um wide, one per net along the north edge and one
   per net along the south edge east of the keep-out, in the eight-row
-  margins, joined to every TopMetal1 strap of their net by a TopVia1 array.
+  margins, joined to every TopMetal1 strap of their net by a TopVia1 array,
+- a 12 x 12 um TopMetal1 pad at each feed point, on its net's feed bar,
+  joined to it by a TopVia1 array of at least 130 cuts.
 
 The rows have no Metal5 mesh. A mesh there would run parallel to the rails
 and relieve only the rail under it, so the rows are fed through the
-TopMetal1 stacks, and their spacing is set by the Metal1 current. Nothing
-but TopMetal1 lies in the keep-out. The block draws no TopMetal2.
+TopMetal1 stacks, and their spacing is set by the Metal1 current. A rail
+segment next to a stack carries the current of the cells out to the middle
+of the span to the next stack of its net, so the worst segment lies under
+the densest, busiest logic (the decoder's CRC trees). At 100 um per net it
+reached 84.6% of the Metal1 limit, so the straps stand 75 um apart, which
+cuts that current by a quarter. Each stack is as wide as its strap and
+closes the vertical Metal2 and Metal4 tracks under it, so the straps are
+4 um wide: the stacks then cover 11% of the core, against 20% with 10 um
+straps at 100 um. Nothing but TopMetal1 lies in the keep-out. The block
+draws no TopMetal2.
 
 The chip feeds each rail from TopMetal2 at ten points, which are the IR
 check's sources (R11):
@@ -615,8 +625,8 @@ The IR limit is 2% at 1.25 times the power of the peak workload, which is
 100 mW, or up to 83 mA per rail. Fed from both ends, N TopMetal1 straps of
 width w over the height H drop I x 0.021 ohm x H / (8 N w) at mid-height. To
 keep that under half the budget (9.6 mV) the straps of one rail need
-N w >= 36 um in total. The grid has about 27 straps of 10 um per rail, or
-270 um. A stock grid (2.2 um TopMetal1 at 75.6 um, no Metal5
+N w >= 36 um in total. The grid has 36 straps of 4 um per rail, or
+144 um. A stock grid (2.2 um TopMetal1 at 75.6 um, no Metal5
 mesh) would spread each point feed through the Metal1 rails alone and miss.
 
 Current density is held under 70% of the technology LEF's DC limits and

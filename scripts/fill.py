@@ -6,46 +6,60 @@ import time
 import klayout.db as kdb
 
 # FILL RULES
-# Shapes are boxes on the layer's filler datatype, in a raster of the given
-# size and step. Each box keeps its spacing from the layer's drawn shapes,
-# from the blocked areas and from the die edge. Sizes follow the kit's own
-# fill patterns, within the filler rules (metal filler at most 5 um wide and
-# 0.42 um from metal, top metal filler at most 10 um wide and 3 um from top
-# metal, Activ and GatPoly filler 1.1 um from devices).
+# Spaces are the kit's filler rules. Metal filler keeps 0.42 um from Metal(n)
+# (MFil.c) and from other filler (MFil.b), 1 um from TRANS (MFil.d), and is 1
+# to 5 um wide (MFil.a1, MFil.a2). Top metal filler keeps 3 um from top metal
+# and other filler, 4.9 um from TRANS, and is 5 to 10 um wide.
+# Each layer is filled in passes. The first lays one regular pattern over the
+# die, which gives 56% where nothing is drawn, below the maximum densities.
+# The later passes put narrower boxes, long in the routing direction, into
+# what is left between the wires. A pass is width, height and the gap between
+# its own boxes, for a vertical layer.
+METAL_PASSES = [(3.6, 3.6, 1.2), (2.0, 5.0, 0.42), (1.2, 5.0, 0.42), (1.0, 2.4, 0.42), (1.0, 1.0, 0.42)]
+TOP_METAL_PASSES = [(5.0, 10.0, 3.1), (10.0, 5.0, 3.1), (5.0, 5.0, 3.1)]
 METALS = [
-    # name, layer, width, height, space to drawn, space between fill
-    ("Metal1", 8, 1.6, 1.6, 0.6, 0.6),
-    ("Metal2", 10, 3.0, 1.6, 0.6, 0.8),
-    ("Metal3", 30, 1.6, 3.0, 0.6, 0.8),
-    ("Metal4", 50, 3.0, 1.6, 0.6, 0.8),
-    ("Metal5", 67, 1.6, 3.0, 0.6, 0.8),
-    ("TopMetal1", 126, 5.0, 10.0, 3.1, 3.1),
-    ("TopMetal2", 134, 5.0, 10.0, 3.1, 3.1),
+    # name, layer, vertical, passes, space to drawn, space between fill, space to TRANS
+    ("Metal1", 8, False, METAL_PASSES, 0.42, 0.42, 1.0),
+    ("Metal2", 10, True, METAL_PASSES, 0.42, 0.42, 1.0),
+    ("Metal3", 30, False, METAL_PASSES, 0.42, 0.42, 1.0),
+    ("Metal4", 50, True, METAL_PASSES, 0.42, 0.42, 1.0),
+    ("Metal5", 67, False, METAL_PASSES, 0.42, 0.42, 1.0),
+    ("TopMetal1", 126, True, TOP_METAL_PASSES, 3.0, 3.1, 4.9),
+    ("TopMetal2", 134, False, TOP_METAL_PASSES, 3.0, 3.1, 4.9),
 ]
 FILL_DATATYPE = 22
 NOFILL_DATATYPE = 23
+SLIT_DATATYPE = 24
+NO_METAL_FILL = (160, 0)
+TRANS = (26, 0)
 ACTIV = 1
 GATPOLY = 5
 DEVICE_SPACE = 1.2
 EDGE = 2.0
 TOP_METAL_EDGE = 60.0                   # TopMetal2 clear of the north and south edges
 FEOL_KEEP = [(1, 0), (5, 0), (6, 0), (7, 0), (14, 0), (28, 0), (31, 0), (26, 0)]
+TILE = 100.0
+THREADS = 2
 
 
 def um(value):
     return int(round(value * 1000))
 
 
-def blockages(def_path):
-    """Rectangles of the DEF's BLOCKAGES section (the keep-out), in nm."""
+def def_shapes(def_path):
+    """Die area and the rectangles of the DEF's BLOCKAGES section (the keep-out), in nm."""
+    die = None
     boxes = []
     scale = 1.0
     inside = False
     with open(def_path) as handle:
         for line in handle:
             units = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+            area = re.match(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
             if units:
                 scale = 1000.0 / int(units.group(1))
+            elif area:
+                die = kdb.Box(*(int(round(int(value) * scale)) for value in area.groups()))
             elif line.startswith("BLOCKAGES"):
                 inside = True
             elif line.startswith("END BLOCKAGES"):
@@ -53,7 +67,9 @@ def blockages(def_path):
             elif inside:
                 for corners in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line):
                     boxes.append(kdb.Box(*(int(round(int(value) * scale)) for value in corners)))
-    return boxes
+    if die is None:
+        raise SystemExit(f"{def_path}: no DIEAREA")
+    return die, boxes
 
 
 def raster(area, width, height, step_x, step_y):
@@ -78,6 +94,81 @@ def place(candidates, width, height, blocked, space, free):
     """
     cut = candidates - blocked.sized(um(space)) - (kdb.Region(candidates.bbox()) - free)
     return cut.with_area(width * height, None, False)
+
+
+class TileFiller(kdb.TileOutputReceiver):
+    """Fills the room of each tile, pass by pass.
+
+    Each pass fills what the earlier ones left, less their boxes grown by
+    the fill space. The room is kept half that space inside its tile, so that
+    boxes of neighbouring tiles keep the space too. The first pass keeps one
+    pattern over the die, and the tiles are whole multiples of its pitch so
+    that none of its boxes is cut at a tile edge. The later passes let KLayout
+    shift the pattern for each polygon, which fits boxes into channels.
+    """
+
+    def __init__(self, passes, space, origin):
+        super().__init__()
+        self.passes = passes
+        self.space = space
+        self.origin = origin
+        self.boxes = {}
+        self.work = kdb.Layout()
+        self.layer = self.work.layer(1, 0)
+        self.patterns = []
+        for width, height, gap in passes:
+            pattern = self.work.create_cell(f"FILL_{width}x{height}")
+            pattern.shapes(self.layer).insert(kdb.Box(0, 0, width, height))
+            self.patterns.append(pattern.cell_index())
+
+    def put(self, column, row, tile, room, dbu, clip):
+        remaining = room & kdb.Region(tile.enlarged(-(self.space // 2), -(self.space // 2)))
+        found = kdb.Region()
+        for number, (width, height, gap) in enumerate(self.passes):
+            half = min(width, height) // 2 - 1
+            candidates = remaining.sized(-half).sized(half)
+            if candidates.is_empty():
+                continue
+            cell = self.work.create_cell("FILL_TILE")
+            cell.fill_region(candidates, self.patterns[number], kdb.Box(0, 0, width, height),
+                             kdb.Vector(width + gap, 0), kdb.Vector(0, height + gap),
+                             self.origin if number == 0 else None, None, kdb.Vector(), None)
+            cell.flatten(False)
+            boxes = kdb.Region(cell.shapes(self.layer))
+            self.work.delete_cell(cell.cell_index())
+            found += boxes
+            remaining -= boxes.sized(self.space)
+        self.boxes[(column, row)] = found
+
+
+def fill_metal(layout, top, drawn, exclude, area, passes, vertical, space, fill_space):
+    """Fill boxes for one metal layer, as a Region in tile order."""
+    passes = [(um(width), um(height), um(gap)) if vertical else (um(height), um(width), um(gap))
+              for width, height, gap in passes]
+    pitch_x = passes[0][0] + passes[0][2]
+    pitch_y = passes[0][1] + passes[0][2]
+    frame = area.bbox()
+    # The first pass's boxes start half a gap inside a tile.
+    origin = kdb.Point(frame.left + passes[0][2] // 2, frame.bottom + passes[0][2] // 2)
+    filler = TileFiller(passes, um(fill_space), origin)
+    processor = kdb.TilingProcessor()
+    processor.input("drawn", drawn)
+    processor.input("exclude", exclude)
+    processor.input("area", area)
+    processor.var("space", um(space))
+    processor.output("room", filler)
+    processor.dbu = layout.dbu
+    processor.tile_origin(frame.left * layout.dbu, frame.bottom * layout.dbu)
+    processor.tile_size(pitch_x * max(1, round(um(TILE) / pitch_x)) * layout.dbu,
+                        pitch_y * max(1, round(um(TILE) / pitch_y)) * layout.dbu)
+    processor.tile_border(10, 10)
+    processor.threads = THREADS
+    processor.queue("_output(room, (area & _tile) - drawn.sized(space) - exclude)")
+    processor.execute("metal fill")
+    fill = kdb.Region()
+    for key in sorted(filler.boxes):
+        fill.insert(filler.boxes[key])
+    return fill
 
 
 def layer_region(layout, top, layer, datatype, skip=()):
@@ -108,13 +199,11 @@ def main():
         layout.delete_cell(index)
     print(f"Removed {len(empty)} empty cells")
 
-    die = kdb.Region(top.bbox())
-    die_layer = layout.find_layer(189, 4)
-    if die_layer is not None and not top.shapes(die_layer).is_empty():
-        die = kdb.Region(top.shapes(die_layer))
+    die_box, blockages = def_shapes(args.def_file)
+    die = kdb.Region(die_box)
     free = die.sized(-um(EDGE))
     keep_out = kdb.Region()
-    for box in blockages(args.def_file):
+    for box in blockages:
         keep_out.insert(box)
     keep_out.merge()
 
@@ -158,27 +247,31 @@ def main():
     # Metal1 fill stays outside the cell outlines, whose rails and pins leave
     # no room, and reading every cell's Metal1 would take minutes.
     cells = {inst.cell.cell_index() for inst in top.each_inst() if not inst.cell.name.startswith("VIA_")}
-    for name, layer, width, height, space, pitch in METALS:
+    trans = layer_region(layout, top, *TRANS)
+    no_fill = layer_region(layout, top, *NO_METAL_FILL)
+    for name, layer, vertical, passes, space, fill_space, trans_space in METALS:
         skip = ()
         if layer == 8:
             skip = cells
         elif layer not in (67, 126, 134):
             skip = macro_cells
-        drawn = kdb.Region()
-        for datatype in (0, 2, NOFILL_DATATYPE):
-            drawn += layer_region(layout, top, layer, datatype, skip)
-        blocked = drawn + keep_out
+        index = layout.layer(layer, 0)
+        drawn = top.begin_shapes_rec(index)
+        if skip:
+            drawn.unselect_cells(list(skip))
+        blocked = layer_region(layout, top, layer, 2, skip) + keep_out
         if layer == 8:
             blocked += outlines
         elif layer not in (67, 126, 134):
             blocked += macros
+        exclude = blocked.sized(um(space)) + trans.sized(um(trans_space)) + no_fill
+        for datatype in (NOFILL_DATATYPE, SLIT_DATATYPE):
+            exclude += layer_region(layout, top, layer, datatype)
         area = free
         if layer == 134:
-            frame = die.bbox()
-            area = free & kdb.Region(kdb.Box(frame.left, frame.bottom + um(TOP_METAL_EDGE),
-                                             frame.right, frame.top - um(TOP_METAL_EDGE)))
-        fill = place(raster(area, um(width), um(height), um(width + pitch), um(height + pitch)),
-                     um(width), um(height), blocked, space, area)
+            area = free & kdb.Region(kdb.Box(die_box.left, die_box.bottom + um(TOP_METAL_EDGE),
+                                             die_box.right, die_box.top - um(TOP_METAL_EDGE)))
+        fill = fill_metal(layout, top, drawn, exclude, area, passes, vertical, space, fill_space)
         top.shapes(layout.layer(layer, FILL_DATATYPE)).insert(fill)
         report.append((name, fill))
         print(f"{name}: {fill.count()} boxes after {time.time() - start:.0f} s")

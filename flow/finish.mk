@@ -91,7 +91,7 @@ $(MERGED_GDS): $(FINAL_DEF) $(FINAL_DIR)/klayout.lyt
 	! grep -i "warning" $(FLOW_BUILD)/logs/stream.log | grep -v "No mapping for .*BL\|Matches GDS_ALLOW_EMPTY\|Joining path .* short-edged"
 
 $(FINAL_GDS): $(MERGED_GDS) $(FINAL_DEF) $(FLOW_BUILD)/stamps/fill.sha
-	$(PYTHON_EXE) scripts/fill.py $(MERGED_GDS) $(FINAL_DEF) $@ > $(FLOW_BUILD)/logs/fill.log
+	$(PYTHON_EXE) scripts/fill.py --threads $(KLAYOUT_THREADS) $(MERGED_GDS) $(FINAL_DEF) $@ > $(FLOW_BUILD)/logs/fill.log
 	grep '^FILL' $(FLOW_BUILD)/logs/fill.log
 
 gds: $(FINAL_GDS)

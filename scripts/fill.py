@@ -6,26 +6,29 @@ import time
 import klayout.db as kdb
 
 # FILL RULES
-# Spaces are the kit's filler rules. Metal filler keeps 0.42 um from Metal(n)
-# (MFil.c) and from other filler (MFil.b), 1 um from TRANS (MFil.d), and is 1
-# to 5 um wide (MFil.a1, MFil.a2). Top metal filler keeps 3 um from top metal
-# and other filler, 4.9 um from TRANS, and is 5 to 10 um wide.
-# Each layer is filled in passes. The first lays one regular pattern over the
-# die, which gives 56% where nothing is drawn, below the maximum densities.
-# The later passes put narrower boxes, long in the routing direction, into
-# what is left between the wires. A pass is width, height and the gap between
-# its own boxes, for a vertical layer.
-METAL_PASSES = [(3.6, 3.6, 1.2), (2.0, 5.0, 0.42), (1.2, 5.0, 0.42), (1.0, 2.4, 0.42), (1.0, 1.0, 0.42)]
+# Spaces and widths are the kit's filler rules. Metal filler keeps 0.42 um
+# from Metal(n) and from other filler and 1 um from TRANS, and is 1 to 5 um
+# wide. Top metal filler keeps 3 um from top metal and other filler and 4.9 um
+# from TRANS, and is 5 to 10 um wide.
+# A pass is a box (width and height on a vertical layer) and the gap between
+# its boxes. The first pass lays one pattern over the die, 56% where nothing
+# is drawn. The later passes fill what it leaves beside the wires, with
+# narrower boxes or with pieces of that room cut to 5 um squares. Metal4 and
+# Metal5 take boxes only, because pieces would bring Metal5 near its global
+# maximum of 60%.
+PATTERN = [(3.6, 3.6, 1.2)]
+METAL_PASSES = PATTERN + [(2.0, 5.0, 0.42), (1.2, 5.0, 0.42), (1.0, 2.4, 0.42), (1.0, 1.0, 0.42)]
 TOP_METAL_PASSES = [(5.0, 10.0, 3.1), (10.0, 5.0, 3.1), (5.0, 5.0, 3.1)]
+PIECES = (5.0, 1.0)
 METALS = [
-    # name, layer, vertical, passes, space to drawn, space between fill, space to TRANS
-    ("Metal1", 8, False, METAL_PASSES, 0.42, 0.42, 1.0),
-    ("Metal2", 10, True, METAL_PASSES, 0.42, 0.42, 1.0),
-    ("Metal3", 30, False, METAL_PASSES, 0.42, 0.42, 1.0),
-    ("Metal4", 50, True, METAL_PASSES, 0.42, 0.42, 1.0),
-    ("Metal5", 67, False, METAL_PASSES, 0.42, 0.42, 1.0),
-    ("TopMetal1", 126, True, TOP_METAL_PASSES, 3.0, 3.1, 4.9),
-    ("TopMetal2", 134, False, TOP_METAL_PASSES, 3.0, 3.1, 4.9),
+    # name, layer, vertical, passes, pieces, space to drawn, space between fill, space to TRANS
+    ("Metal1", 8, False, PATTERN, PIECES, 0.42, 0.42, 1.0),
+    ("Metal2", 10, True, PATTERN, PIECES, 0.42, 0.42, 1.0),
+    ("Metal3", 30, False, PATTERN, PIECES, 0.42, 0.42, 1.0),
+    ("Metal4", 50, True, METAL_PASSES, None, 0.42, 0.42, 1.0),
+    ("Metal5", 67, False, METAL_PASSES, None, 0.42, 0.42, 1.0),
+    ("TopMetal1", 126, True, TOP_METAL_PASSES, None, 3.0, 3.1, 4.9),
+    ("TopMetal2", 134, False, TOP_METAL_PASSES, None, 3.0, 3.1, 4.9),
 ]
 FILL_DATATYPE = 22
 NOFILL_DATATYPE = 23
@@ -39,7 +42,6 @@ EDGE = 2.0
 TOP_METAL_EDGE = 60.0                   # TopMetal2 clear of the north and south edges
 FEOL_KEEP = [(1, 0), (5, 0), (6, 0), (7, 0), (14, 0), (28, 0), (31, 0), (26, 0)]
 TILE = 100.0
-THREADS = 2
 
 
 def um(value):
@@ -97,19 +99,20 @@ def place(candidates, width, height, blocked, space, free):
 
 
 class TileFiller(kdb.TileOutputReceiver):
-    """Fills the room of each tile, pass by pass.
+    """Fills the room of each tile, pass by pass, then with pieces.
 
     Each pass fills what the earlier ones left, less their boxes grown by
     the fill space. The room is kept half that space inside its tile, so that
-    boxes of neighbouring tiles keep the space too. The first pass keeps one
+    fill of neighbouring tiles keeps the space too. The first pass keeps one
     pattern over the die, and the tiles are whole multiples of its pitch so
     that none of its boxes is cut at a tile edge. The later passes let KLayout
     shift the pattern for each polygon, which fits boxes into channels.
     """
 
-    def __init__(self, passes, space, origin):
+    def __init__(self, passes, pieces, space, origin):
         super().__init__()
         self.passes = passes
+        self.pieces = pieces
         self.space = space
         self.origin = origin
         self.boxes = {}
@@ -138,10 +141,33 @@ class TileFiller(kdb.TileOutputReceiver):
             self.work.delete_cell(cell.cell_index())
             found += boxes
             remaining -= boxes.sized(self.space)
+        if self.pieces:
+            found += self.cut(remaining, tile)
         self.boxes[(column, row)] = found
 
+    def cut(self, remaining, tile):
+        """Pieces of what the passes left, in squares of the largest fill size.
 
-def fill_metal(layout, top, drawn, exclude, area, passes, vertical, space, fill_space):
+        Each piece is opened to the minimum fill width. Two pieces of one
+        square can come closer than the fill space where a narrow neck
+        between them was opened away, and those pieces are dropped.
+        """
+        size, width = self.pieces
+        cells = kdb.Region()
+        x = tile.left + self.space // 2
+        while x < tile.right:
+            y = tile.bottom + self.space // 2
+            while y < tile.top:
+                cells.insert(kdb.Box(x, y, x + size, y + size))
+                y += size + self.space
+            x += size + self.space
+        half = width // 2
+        pieces = (remaining.sized(-half).sized(half) & cells).sized(-half).sized(half)
+        close = pieces.space_check(self.space).polygons(1) + pieces.width_check(width).polygons(1)
+        return pieces.not_interacting(close)
+
+
+def fill_metal(layout, drawn, exclude, area, passes, pieces, vertical, space, fill_space, threads):
     """Fill boxes for one metal layer, as a Region in tile order."""
     passes = [(um(width), um(height), um(gap)) if vertical else (um(height), um(width), um(gap))
               for width, height, gap in passes]
@@ -150,7 +176,9 @@ def fill_metal(layout, top, drawn, exclude, area, passes, vertical, space, fill_
     frame = area.bbox()
     # The first pass's boxes start half a gap inside a tile.
     origin = kdb.Point(frame.left + passes[0][2] // 2, frame.bottom + passes[0][2] // 2)
-    filler = TileFiller(passes, um(fill_space), origin)
+    if pieces:
+        pieces = (um(pieces[0]), um(pieces[1]))
+    filler = TileFiller(passes, pieces, um(fill_space), origin)
     processor = kdb.TilingProcessor()
     processor.input("drawn", drawn)
     processor.input("exclude", exclude)
@@ -162,7 +190,7 @@ def fill_metal(layout, top, drawn, exclude, area, passes, vertical, space, fill_
     processor.tile_size(pitch_x * max(1, round(um(TILE) / pitch_x)) * layout.dbu,
                         pitch_y * max(1, round(um(TILE) / pitch_y)) * layout.dbu)
     processor.tile_border(10, 10)
-    processor.threads = THREADS
+    processor.threads = threads
     processor.queue("_output(room, (area & _tile) - drawn.sized(space) - exclude)")
     processor.execute("metal fill")
     fill = kdb.Region()
@@ -186,6 +214,7 @@ def main():
     parser.add_argument("gds")
     parser.add_argument("def_file")
     parser.add_argument("output")
+    parser.add_argument("--threads", type=int, default=1)
     args = parser.parse_args()
     start = time.time()
 
@@ -249,7 +278,7 @@ def main():
     cells = {inst.cell.cell_index() for inst in top.each_inst() if not inst.cell.name.startswith("VIA_")}
     trans = layer_region(layout, top, *TRANS)
     no_fill = layer_region(layout, top, *NO_METAL_FILL)
-    for name, layer, vertical, passes, space, fill_space, trans_space in METALS:
+    for name, layer, vertical, passes, pieces, space, fill_space, trans_space in METALS:
         skip = ()
         if layer == 8:
             skip = cells
@@ -271,7 +300,7 @@ def main():
         if layer == 134:
             area = free & kdb.Region(kdb.Box(die_box.left, die_box.bottom + um(TOP_METAL_EDGE),
                                              die_box.right, die_box.top - um(TOP_METAL_EDGE)))
-        fill = fill_metal(layout, top, drawn, exclude, area, passes, vertical, space, fill_space)
+        fill = fill_metal(layout, drawn, exclude, area, passes, pieces, vertical, space, fill_space, args.threads)
         top.shapes(layout.layer(layer, FILL_DATATYPE)).insert(fill)
         report.append((name, fill))
         print(f"{name}: {fill.count()} boxes after {time.time() - start:.0f} s")

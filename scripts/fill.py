@@ -42,6 +42,7 @@ EDGE = 2.0
 TOP_METAL_EDGE = 60.0                   # TopMetal2 clear of the north and south edges
 FEOL_KEEP = [(1, 0), (5, 0), (6, 0), (7, 0), (14, 0), (28, 0), (31, 0), (26, 0)]
 TILE = 100.0
+GRID = 5                                # manufacturing grid in nm
 
 
 def um(value):
@@ -129,7 +130,11 @@ class TileFiller(kdb.TileOutputReceiver):
         found = kdb.Region()
         for number, (width, height, gap) in enumerate(self.passes):
             half = min(width, height) // 2 - 1
-            candidates = remaining.sized(-half).sized(half)
+            candidates = remaining
+            if number > 0:
+                # KLayout's own origins are snapped to the grid afterwards
+                candidates = remaining.sized(-GRID)
+            candidates = candidates.sized(-half).sized(half)
             if candidates.is_empty():
                 continue
             cell = self.work.create_cell("FILL_TILE")
@@ -137,8 +142,11 @@ class TileFiller(kdb.TileOutputReceiver):
                              kdb.Vector(width + gap, 0), kdb.Vector(0, height + gap),
                              self.origin if number == 0 else None, None, kdb.Vector(), None)
             cell.flatten(False)
-            boxes = kdb.Region(cell.shapes(self.layer))
+            boxes = kdb.Region(cell.shapes(self.layer)).snapped(GRID, GRID)
             self.work.delete_cell(cell.cell_index())
+            # Boxes of two polygons that the opening parted can come closer than
+            # the fill space, and both are dropped.
+            boxes = boxes.not_interacting(boxes.space_check(self.space).polygons(1))
             found += boxes
             remaining -= boxes.sized(self.space)
         if self.pieces:
@@ -148,9 +156,10 @@ class TileFiller(kdb.TileOutputReceiver):
     def cut(self, remaining, tile):
         """Pieces of what the passes left, in squares of the largest fill size.
 
-        Each piece is opened to the minimum fill width. Two pieces of one
-        square can come closer than the fill space where a narrow neck
-        between them was opened away, and those pieces are dropped.
+        Each piece is opened to a little over the minimum fill width, so that
+        it keeps that width on the grid. Two pieces of one square can come
+        closer than the fill space where a narrow neck between them was
+        opened away, and those pieces are dropped.
         """
         size, width = self.pieces
         cells = kdb.Region()
@@ -161,8 +170,9 @@ class TileFiller(kdb.TileOutputReceiver):
                 cells.insert(kdb.Box(x, y, x + size, y + size))
                 y += size + self.space
             x += size + self.space
-        half = width // 2
-        pieces = (remaining.sized(-half).sized(half) & cells).sized(-half).sized(half)
+        half = width // 2 + GRID
+        pieces = (remaining.sized(-GRID).sized(-half).sized(half) & cells).sized(-half).sized(half)
+        pieces = pieces.snapped(GRID, GRID)
         close = pieces.space_check(self.space).polygons(1) + pieces.width_check(width).polygons(1)
         return pieces.not_interacting(close)
 

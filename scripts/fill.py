@@ -313,11 +313,11 @@ def main():
         fill = fill_metal(layout, drawn, exclude, area, passes, pieces, vertical, space, fill_space, args.threads)
         top.shapes(layout.layer(layer, FILL_DATATYPE)).insert(fill)
         report.append((name, fill))
-        print(f"{name}: {fill.count()} boxes after {time.time() - start:.0f} s")
+        print(f"{name}: {fill.count()} shapes after {time.time() - start:.0f} s")
 
     die_area = die.area() / 1e6
     for name, fill in report:
-        print(f"FILL {name:10s} {fill.count():8d} boxes {fill.area() / 1e6:12.0f} um2 {100 * fill.area() / 1e6 / die_area:6.2f}% of the die")
+        print(f"FILL {name:10s} {fill.count():8d} shapes {fill.area() / 1e6:12.0f} um2 {100 * fill.area() / 1e6 / die_area:6.2f}% of the die")
 
     layout.write(args.output)
     print(f"Fill done in {time.time() - start:.0f} s")

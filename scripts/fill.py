@@ -70,8 +70,9 @@ def def_shapes(def_path):
             elif inside:
                 for corners in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line):
                     boxes.append(kdb.Box(*(int(round(int(value) * scale)) for value in corners)))
-    if die is None:
-        raise SystemExit(f"{def_path}: no DIEAREA")
+    # Without the keep-out the fill would cover it, so both must be found
+    if die is None or not boxes:
+        raise SystemExit(f"{def_path}: no DIEAREA or no BLOCKAGES")
     return die, boxes
 
 

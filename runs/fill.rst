@@ -126,7 +126,38 @@ which gives the deck's global figures to the last digit:
 Every worst window of the new fill is the one over the keep-out. The highest
 window is 57.7% on Metal5, under the 75% of MFil.k. Activ (30.7%, AFil.g and
 AFil.g2) and GatPoly (10.2%, GFil.g) fail on both, because the placed layout
-has no decap and fill cells yet. Their fill has not changed.
+has no decap and fill cells yet. Their fill has not changed, and they pass
+on the decap-stage copy below.
+
+A later run of the flow reached its decap stage (``7_3_decap.odb``, with
+decap and fill cells in the rows and a new grid) before this record was
+written. The same random wires were added to it as to the routed-like
+layout. On that copy the new fill took 111 s with one thread, and the kit's
+density deck found no marker at all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - global, new fill
+   * - Activ
+     - 38.23%
+   * - GatPoly
+     - 21.33%
+   * - Metal1
+     - 41.32%
+   * - Metal2
+     - 36.57%
+   * - Metal3
+     - 37.35%
+   * - Metal4
+     - 42.90%
+   * - Metal5
+     - 51.16%
+   * - TopMetal1
+     - 37.97%
+   * - TopMetal2
+     - 42.82%
 
 On the dense layout the new fill leaves Metal2 at 29.68% and Metal3 at
 31.96% (M2.j and M3.j fail, and the keep-out window is at 22.0% and 23.4%),
@@ -158,5 +189,5 @@ Not run
   record was written. Its global and window figures are the ones that
   decide.
 - The whole kit deck, and the extra rules beyond the one clip.
-- Activ and GatPoly density on a layout with decap and fill cells.
+- The filler rule tables and the clip run on the decap-stage copy.
 - LVS with the new fill.

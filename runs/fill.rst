@@ -14,8 +14,8 @@ Fill now
 ``scripts/fill.py`` fills each metal layer in tiles of about 100 um with
 KLayout's ``fill_region``. Spaces and widths are those of the kit's filler
 rules. Metal fill keeps 0.42 um from Metal(n) and from other fill and 1 um
-from TRANS, and is 1 to 5 um wide. Top metal fill keeps 3 um and is 5 to 10
-um wide. The passes are:
+from TRANS, and is 1 to 5 um wide. Top metal fill keeps 3 um and is 5 to
+10 um wide. The passes are:
 
 - A first pass lays one pattern of 3.6 um squares at a 4.8 um pitch over the
   die, 56% where nothing is drawn. The tiles are whole multiples of its
@@ -170,9 +170,9 @@ Rule checks on the routed-like fill:
   topmetal2filler (MFil.c, MFil.a2, TM1Fil.c, TM1Fil.a1, TM2Fil.c,
   TM2Fil.a1): no marker, 371 s. The same tables with activfiller and
   gatpolyfiller on the version before the grid snap: no marker, 1,473 s.
-- The kit's main and extra rules (``run_drc.py`` without density) on a 150
-  um clip at (900, 1000) um, west of a context macro. A first run found off-
-  grid filler and one M4Fil.b and one M5Fil.b marker, which led to the
+- The kit's main and extra rules (``run_drc.py`` without density) on a
+  150 um clip at (900, 1000) um, west of a context macro. A first run found
+  off-grid filler and one M4Fil.b and one M5Fil.b marker, which led to the
   snapping and to dropping close boxes. After that, every filler marker
   (M1Fil.a1 to M5Fil.a1, TM1Fil.a, TM2Fil.a) lies on the clip's cut edge.
   The other markers inside come from the random wires (off-grid ends, M2.b,

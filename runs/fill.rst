@@ -133,30 +133,42 @@ A later run of the flow reached its decap stage (``7_3_decap.odb``, with
 decap and fill cells in the rows and a new grid) before this record was
 written. The same random wires were added to it as to the routed-like
 layout. On that copy the new fill took 111 s with one thread, and the kit's
-density deck found no marker at all:
+density deck found no marker at all. With the old script it found the same
+failures as on the routed-like layout (M2.j to M5.j, and 22, 21, 16 and 16
+windows under 25%):
 
 .. list-table::
    :header-rows: 1
 
    * - layer
+     - global, old fill
      - global, new fill
    * - Activ
      - 38.23%
+     - 38.23%
    * - GatPoly
      - 21.33%
+     - 21.33%
    * - Metal1
+     - 40.14%
      - 41.32%
    * - Metal2
+     - 19.78%
      - 36.57%
    * - Metal3
+     - 21.53%
      - 37.35%
    * - Metal4
+     - 23.22%
      - 42.90%
    * - Metal5
+     - 23.72%
      - 51.16%
    * - TopMetal1
+     - 37.93%
      - 37.97%
    * - TopMetal2
+     - 42.65%
      - 42.82%
 
 On the dense layout the new fill leaves Metal2 at 29.68% and Metal3 at

@@ -258,16 +258,19 @@ open.
    * - C2
      - The current-density check after the IR run of ``routed-signoff``
        found 8 Metal1 rail segments at 84.6% of the DC limit near
-       (1,000, 449.82) um, against 70%. With a stack under every TopMetal1
-       strap at 100 um per net a rail segment carries about 13 uA, 3% of
-       its limit, so about 1.4 mm of rail there has no stack. The likely
-       place is beside the SRAM grids' Metal5 straps, where pdngen builds
-       no stack (PDN-0179). A Metal5 mesh over the rows would not help,
+       (1,000, 449.82) um, against 70%. An even spread would give a rail
+       segment about 13 uA, 3% of its limit, which pointed at missing
+       stacks. A count on the grid database found every crossing of a strap
+       with a rail of its net stacked, and a power-grid run with default
+       activity put the highest rail currents under the decoder's CRC
+       trees: dense, busy logic between stacks 100 um apart (runs
+       closure-preroute). A Metal5 mesh over the rows would not help,
        since it runs parallel to the rails.
      - high
-     - Restore the missing stacks beside the SRAM grids, and if the current
-       stays high, narrow the TopMetal1 pitch to about 82 um per net. No
-       Metal5 mesh over the rows.
+     - TopMetal1 straps at 75 um per net, 4 um wide so that the stacks
+       close fewer vertical tracks than before. The worst segment at
+       default activity fell from 0.628 to 0.436 mA. No Metal5 mesh over
+       the rows.
      - current-density check after the IR run, open
    * - C3
      - The routed ECO destroys and reroutes every signal and clock wire each
@@ -318,7 +321,9 @@ open.
      - Run the check on the synthesized netlist, find the cause (recoding,
        an uninitialized register or a construct read differently), fix it
        there, and add a bench case for any real mismatch.
-     - ``signoff run --only rtl``, open
+     - ``signoff run --only rtl`` on the synthesized netlist passes with
+       the RTL state encodings kept (runs rtl-check); on the routed block
+       at the next sign-off
    * - C7
      - The utilization check holds the placed database to 53% (58.97% in
        run ``routed-signoff``), where the requirements give a starting
@@ -329,8 +334,8 @@ open.
        the planned size is the frozen RTL's synthesized count (79,593
        cells), and the placed figures are reported (specification,
        sections Outline and Planned size).
-     - utilization check on the floorplan database, open (the check still
-       reads the placed database)
+     - utilization check on the floorplan database (52.86% starting
+       utilization), with the placed figures reported beside it
    * - C8
      - A flush (``COMMAND[0]``) written while the memory test runs, or in
        the same write as a start from idle, is not refused. The flush then

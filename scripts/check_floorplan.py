@@ -21,6 +21,9 @@ SIGNAL_LAYERS = ("Metal2", "Metal5")
 HALO = 20.0
 CHANNEL = 160.0
 COLUMN_GAP = 180.0
+# The floorplan lowers each macro by less than one 0.42 um track, so that its
+# pins lie on the routing tracks.
+TRACK = 0.42
 CHAINS = 32
 CHAIN_LENGTH = 400
 
@@ -185,9 +188,9 @@ def main(path):
         macro_height = boxes[0][3] - boxes[0][1]
         channel = lows[1] - lows[0] - macro_height
         gap = lefts[1] - lefts[0] - macro_width
-        if abs(channel - CHANNEL) > 0.01 or abs(gap - COLUMN_GAP) > 0.01:
+        if abs(channel - CHANNEL) >= TRACK or abs(gap - COLUMN_GAP) > 0.01:
             problems.append(f"{name} channel {channel:.2f} um, column gap {gap:.2f} um")
-        if name == "context data" and abs(lows[1] + macro_height - core[3]) > 0.01:
+        if name == "context data" and not 0 <= core[3] - lows[1] - macro_height < TRACK:
             problems.append("context data is not flush with the north edge")
         if name == "pending packets" and lows[0] + macro_height < keep_out:
             problems.append("the pending-packet channel faces the keep-out")

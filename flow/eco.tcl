@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/decap_cells.tcl
 
 open_stage $::env(FLOW_INPUT)
 set ::clock_tree_built 1
@@ -111,7 +112,7 @@ set_case_analysis 0 [get_ports scan_en]
 legalize_new_cells $cells_before
 # Decap goes back into every gap before the fill cells, under its own name,
 # so that the fill step places no decap.
-filler_placement -prefix DECAP_ECO_ {sg13g2_decap_8 sg13g2_decap_4}
+puts "Decap cells: [place_decap_cells DECAP_ECO_]"
 filler_placement -prefix FILLER_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 set changed [changed_nets $cells_before $pins_before]

@@ -10,7 +10,7 @@ ECO_ODB := $(FLOW_BUILD)/8_2_eco.odb
 $(eval $(call stamp,cts,flow/cts.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,groute,flow/global_route.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,droute,flow/detail_route.tcl $(FLOW_COMMON)))
-$(eval $(call stamp,eco,flow/eco.tcl flow/extract.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,eco,flow/eco.tcl flow/extract.tcl flow/decap_cells.tcl $(FLOW_COMMON)))
 
 $(CTS_ODB): $(FLOW_BUILD)/6_2_stitched.odb $(FLOW_BUILD)/stamps/cts.sha
 	$(call OPENROAD_STAGE,flow/cts.tcl,$<,$@)

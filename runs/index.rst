@@ -118,9 +118,37 @@ tree, and area is the standard-cell area after the stage.
      - not run
      - not run
      - 1,187,363 synthesized (79,238 cells)
+   * - closure-preroute
+     - frozen RTL, state encodings kept; frozen outline; 4 um straps at 75 um
+     - global route
+     - -0.041 (global route, RC at 1.12)
+     - -0.061
+     - -0.277 (fast, global route)
+     - 0
+     - not run
+     - 1,485,582 placed (stitched)
+   * - fill
+     - tiled fill (scripts/fill.py), on the decap database with drawn test wires
+     - GDS with fill, density deck
+     - not timed
+     - not timed
+     - not timed
+     - as closure-preroute
+     - no density marker on the test layout
+     - as closure-preroute
+   * - closure-routed
+     - commit dc09743, empty build folder
+     - whole sign-off after one incremental routed ECO
+     - -0.875 (sign-off)
+     - see record
+     - -0.062 (shift, fast, sign-off)
+     - 0
+     - 0 after the route and the ECO; 1 short at a feed pad
+     - 1,589,162 placed (95,617 cells)
 
 Slack after the clock tree is at both corners; hold there is the worst of
 both. Records: :doc:`first-synthesis`, :doc:`placement-16`,
 :doc:`placement-links`, :doc:`routing-channel`, :doc:`clock-tree`,
 :doc:`first-pass`, :doc:`signoff-decap`, :doc:`routed-pass`,
-:doc:`routed-signoff`, :doc:`rtl-check`.
+:doc:`routed-signoff`, :doc:`rtl-check`, :doc:`closure-preroute`, :doc:`fill`,
+:doc:`closure-routed`.

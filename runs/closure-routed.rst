@@ -1,0 +1,126 @@
+Closure run, routed and signed
+==============================
+
+We ran ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` at commit
+dc09743 on the build folder of the runs before routing
+(runs/closure-preroute.rst), whose stages up to global route matched that
+commit's content stamps. Decap, the detailed route, the routed ECO, the
+final database, the GDS with fill, the views and the whole sign-off ran in
+that command. The machine was new, so nothing came from an earlier session.
+
+Stage times
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - threads
+     - minutes
+   * - synthesis, floorplan, scan, grid
+     - 10
+     - 3
+   * - placement with repair, spares, scan stitching
+     - 10
+     - 9
+   * - clock trees with hold repair
+     - 10
+     - 3
+   * - global route with repair and diodes
+     - 10
+     - 6
+   * - decap
+     - 13
+     - 5
+   * - detailed route
+     - 13
+     - 32
+   * - routed ECO: extraction, repair, incremental route, two antenna rounds, extraction
+     - 12
+     - 33
+   * - final database, GDS, fill
+     - 12
+     - 4
+   * - views with their read-back and timing reports
+     - 12
+     - 9
+
+From synthesis to the filled GDS the flow takes about 1 hour 40 minutes;
+the sign-off follows.
+
+Detailed route
+--------------
+
+The router converged in 32 minutes with no violation (94.8 minutes and 10
+shorts on the last routed block)::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 6950827 um.
+
+It left 49 antenna nets for the ECO. The routed block's extraction at the
+sign-off's slow corner read -1.393 ns (TNS -11.4 ns) against -0.041 ns at
+global route. The worst path ran through one net that the router had made
+long: ``u_context_cache/_17568_/Y`` drove 0.314 pF extracted against
+0.056 pF estimated, 3.6 ns of the path.
+
+Placement-estimated wire capacitance against the extraction, by net length
+(``make calibrate-rc``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - length (um)
+     - nets
+     - extracted / estimated
+   * - 0 to 200
+     - 87,058
+     - 1.04 to 1.07
+   * - 200 to 1,000
+     - 6,534
+     - 1.18 to 1.19
+   * - over 1,000
+     - 434
+     - 1.18
+
+Short nets match; long nets carry 18% more than placement estimates, and
+single nets that the router detours carry several times their estimate.
+Those are found only on the extraction, so the routed ECO repairs them.
+
+The sign-off extracts with the same rules and 20 ohm vias and scales the
+capacitance by 1.12 at every corner: its SPEF has the capacitance of the
+flow's slow SPEF and the resistance of the flow's typical one. The flow's
+slow corner is therefore 12% pessimistic in resistance and otherwise the
+same, which the setup figures bear out (-0.891 ns in the flow, -0.875 ns
+at sign-off).
+
+Routed ECO
+----------
+
+The ECO kept every routed wire and routed only the changed nets. The
+router read the kept wires back without DRT-1010, now that the SRAM pins
+lie on the tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - repair before the route
+     - 94 diodes; repair_design 34 buffers and 21 resized cells; setup 43
+       resized cells and 15 pin swaps; 157 hold buffers
+   * - nets routed again
+     - 639 (585 by the repair, the rest in two antenna rounds)
+   * - route
+     - 29.2 minutes with both antenna rounds, 0 violations, 0 antenna nets
+   * - setup, slow (the ECO's extraction)
+     - -1.393 ns before, -0.891 ns after (TNS -19.3 ns)
+   * - hold, fast (the ECO's extraction)
+     - -0.114 ns before, +0.034 ns after
+
+Setup after the ECO is worse on other paths than the ECO's own estimate
+(-0.21 ns), because it repaired with placement estimates on the nets it
+had just changed. The worst path after it runs from
+``u_release/head_pointer[1]`` through a buf_1 that repair_design added for
+fanout and that drives 0.270 pF (1.3 ns). A second ECO round on the
+ECO's output, run by hand in a scratch folder with the same script, is
+recorded below.

@@ -12,92 +12,97 @@ memory BIST. The block has eleven SRAM macros.
 
 ![Routed block: Metal2 to Metal5 and TopMetal1, fill left out](doc/images/routed.png)
 
-The picture is the merged GDS of the routed block before fill, from the run
-recorded in runs/routed-signoff.rst, drawn by `scripts/routed_picture.py`.
-The vertical stripes are the TopMetal1 straps, the SRAMs show as the
-regular blocks of their Metal4 pins and grid, and the signal routing on
-Metal2 and Metal3 fills the cell area between them.
+The picture is the merged GDS of the routed block before fill, from the
+closure run (runs/closure-routed.rst), drawn by `scripts/routed_picture.py`.
+The vertical lines are the 4 um TopMetal1 straps, the SRAMs show as the
+regular blocks of their Metal4 pins and Metal5 grid, and the signal routing
+on Metal2 and Metal3 fills the cell area between them. The keep-out is the
+empty square at the southwest corner.
 
 ## Status
 
-The design is **not signed off**. RTL freeze is declared at commit 38abc11.
-`make signoff` ran from a clean clone at commit 47a7583 to its verdict on
-the routed, filled block (runs/routed-signoff.rst): `SIGNOFF FAIL`, with 21
-checks passed and rtl, routing, antenna, drc, lvs, slack, clocks and
-electrical failed. Every failed item is listed in signoff/pending with its
-figure and cause. CI on commit 3c82c92 passed in a clean clone in 21 minutes at 6
-threads. The later commits change only documents.
+The design is **not signed off**. RTL freeze is declared at commit 38abc11,
+and the outline is frozen at 2744.16 x 1829.52 um. `make signoff
+NUM_CORES=12 SIGNOFF_ARGS=--record` ran at commit dc09743 on an empty build
+folder (runs/closure-preroute.rst and runs/closure-routed.rst). From
+synthesis to the filled GDS the flow took about 1 hour 40 minutes; the
+detailed route converged with no violation in 32 minutes and the routed ECO
+kept every wire and routed 639 nets again in 29 minutes. When this was
+written the sign-off run had finished every check but the kit's DRC deck;
+the table gives what it had judged. CI passed on commit a6263d0 in a clean
+clone (18 minutes at 4 threads); the later commits change only the ECO and
+documents.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| hit throughput | at most 8.0 cycles per packet | 8.0 | signoff bench, routed-signoff run (47a7583) |
+| hit throughput | at most 8.0 cycles per packet | 8.0 | signoff bench, closure run (dc09743) |
 | hit latency | at most 14 cycles | 10 | same run |
 | bench runs | all pass | 16 of 16 items | same run |
-| mutants | 85% of 30, 70% of 20 | 27 of 30 (90%), 18 of 20 (90%) | `make mutants` on bd48c15, doc/mutants.rst |
-| coverage | 90% lines and branches | 99.5% lines, 99.1% branches | same run |
-| four-state outputs after reset | none unknown | pass | `make xcheck`, same run |
-| cells | about 32,000 placed (estimate), at most 96,000 synthesized | 79,593 synthesized, 91,193 placed | same run; estimate missed |
-| outline | 3:2 at 53% | 2744.16 x 1829.52 um at 58.97% after placement | same run, utilization check; open |
-| scan | chains of at most 400 flops, flushed in simulation | 32 chains, longest 382; flush passes on the final netlist | same run, own checks |
-| spares | 2% of cell area, every cell within 150 um | pass | same run, own checks |
-| decap | every row gap that can take one | 109,365 decap cells, no empty gap, but named as fillers by the ECO | same run; fixed in the ECO, not rerun |
-| global route | no overflow | 0 (50 congestion rounds) | runs/routed-pass.rst |
-| detailed route | no violation | 6 shorts to VDD and VSS, 8 spacing, 19,285 minimum area (patches lost) | same run; open |
-| antennas | none on the final GDS | 46 nets (worst ratio 297), strict deck 402 markers | same run; open |
-| setup, slow | 0 ns | -0.729 ns, 215 endpoints (func and mbist) | same run; open |
-| hold, fast | 0 ns | -0.010 ns, 2 endpoints (func and mbist); shift -0.277 ns after the shift constraints' fix | same run and a timing rerun on its database; open |
-| clock and signal edges | Liberty and the clock limit | 6 clock pins at 497 ps, 410 slew and 205 capacitance misses | same run; open |
-| static IR drop | 2% per rail | 0.81% (9.72 mV) | same run |
-| power, workload | recorded | 123.0 mW | same run |
-| grid current density | under 70% of the LEF's DC limits | 84.6% on 8 Metal1 rail segments | same run, own check; open |
-| DRC with fill | no marker | 91,614 (minimum area, density under 35% on Metal2 to Metal5) | same run, 6,936 s; open |
-| LVS | clean | only the router's 6 shorts, no open | same run; open |
-| equivalence, structure, crossings, gate-level bench (BIST run included) | sign-off | pass | same run |
-| RTL against the final netlist | sign-off | 13 outputs and 4,364 registers differ, 757 RTL registers unmatched | same run; open |
+| mutants | 85% of 30, 70% of 20 | 27 of 30 (90%), 18 of 20 (90%) | same run, doc/mutants.rst |
+| coverage | 90% lines and branches | pass (3 of 3 items) | same run |
+| RTL against the final netlist | sign-off | pass (177 of 40,790 points rest on random cycles) | same run |
+| equivalence, structure, crossings, gate-level bench | sign-off | pass | same run |
+| cells | planned size 79,238 synthesized (the 32,000 estimate missed, doc/specification.rst) | 76,876 entering placement, 95,617 placed | same run, utilization check |
+| utilization | 53% starting, within 1 point | 52.86% starting, 62.11% placed | same run, utilization check |
+| global route | no overflow | 0 | runs/closure-preroute.rst |
+| detailed route | no violation | 0 after the ECO; 1 VDD to VSS short at a feed pad | same run, routing check; open |
+| antennas | none | 0 nets | same run |
+| setup, slow | 0 ns | -0.875 ns, 60 endpoints (func and mbist) | same run; open |
+| hold, fast | 0 ns | pass in func and mbist; shift -0.062 ns on 12 scan_in endpoints | same run; open |
+| clock edges | 150 ps at typical | pass | same run, clocks check |
+| signal edges and loads | Liberty limits | 115 slew and 105 capacitance misses at slow (worst 4.48 ns, 441 fF) | same run; open |
+| static IR drop | 1.6% at the workload (2% at 1.25 times) | 1.07% VDD, 1.03% VSS, sources on the TopMetal1 feed pads | same run, ir check |
+| power, workload | recorded | 124 mW | same run |
+| grid current density | under 70% of the LEF's DC limits | 72.4% on 2 Metal1 segments (was 84.6%) | same run, own check; open |
+| density (kit deck alone, on the filled GDS) | 35% global on Activ and Metal1 to Metal5 | Metal2 to Metal5 38.8 to 53.9%; Metal1 32.7% and Activ 34.8% under | klayout density deck on the same GDS; open |
+| DRC with fill | no marker | not finished when written | same run |
+| LVS | clean | only the VDD to VSS short at the feed pad, no open | same run; open |
 
-Open items, each with its figure in the runs records:
+Open items, each with its figure and cause in the runs records and
+signoff/pending:
 
-- The ECO destroys every wire and routes the block again, because the
-  detailed router cannot work from kept wires here (DRT-1010 on its own
-  zero-extension pin segments, and 40 times the first-pass violations with
-  the rest kept). Each repair round therefore costs a full detailed route
-  of about 90 minutes at 12 threads and can make new antenna misses.
-- The ECO wrote its database after the extraction, which lost the router's
-  patches (the minimum-area misses). Since the run, it writes first, runs
-  repair_design, uses a hold margin of 0.06 ns and puts decap back under
-  its own name. These changes have not run in a full ECO.
-- Fill leaves Metal2 to Metal5 under the kit's global density of 35% on the
-  routed block, and under 25% in some 800 um windows.
-- Setup misses by 0.729 ns at sign-off against 0.341 ns on the ECO's own
-  nominal extraction. The sign-off's slow corner takes RC at 1.12 times,
-  so the repair needs that margin or that scaling.
-- The final netlist does not match the RTL in the sign-off's rtl check
-  (757 RTL registers without a partner, state recoded into more bits),
-  while equivalence to the synthesized netlist and the gate-level bench
-  pass. The cause is not settled.
-- The clock tree leaves some buffers far from their sinks, where the macros
-  displaced them. One BIST branch detours round the feedback SRAM (0.9 ns
-  of latency), and one leaf of `u_ingress/pb_write_data` reaches 497 ps
-  edges, behind which `scan_in[30]` misses hold in shift.
-- 8 Metal1 rail segments near (1,000, 449.82) um carry 84.6% of their DC
-  limit.
-- Placed cells are 91,193 against the 32,000 of the estimate, and
-  utilization after placement is 58.97% against 53%.
-- The power grid has Metal5 feed bars along the north and south edges
-  joined to every TopMetal1 strap, but no Metal5 mesh over the rows, because
-  pdngen stopped with PDN-0179 on every stack from Metal1 to TopMetal1 beside
-  a Metal5 strap. The feed points lie on the Metal5 bars, with no TopMetal1
-  landing pad of their own.
+- One VDD to VSS short on TopMetal1 at (1075.455, 22.000) um. The grid pin
+  that pdngen drew along a VSS strap keeps its full length where the strap
+  is cut short beside the VDD feed pad, and the routing check and LVS see
+  the pin touch the pad.
+- Setup misses by 0.875 ns at sign-off after one routed ECO round. The ECO
+  repaired on the routed block's extraction, but the nets it changed were
+  judged on estimates until its route, and a buf_1 that repair_design
+  added for fanout drives 0.27 pF. The flow's slow corner matches the
+  sign-off's extraction in capacitance and is 12% pessimistic in
+  resistance (runs/closure-routed.rst).
+- 115 slew and 105 capacitance misses at slow, on nets that the router made
+  long, for the same reason.
+- Shift mode misses hold on 12 paths from `scan_in` ports by up to
+  0.062 ns, since the ECO repairs hold under the functional constraints,
+  where those ports have no hold check.
+- The ECO's antenna rounds remove the decap cells with the fillers and put
+  back fill cells only, so the final block has no decap cells.
+- Metal1 and Activ fill fall just under the 35% global density. The fill
+  keeps Metal1 and Activ outside every cell outline.
+- Two Metal1 rail segments reach 72.4% of the DC limit at
+  (993.05, 423.36) um.
 - Five mutants survive the bench. Each is argued in doc/mutants.rst as
-  behaviour that the ports do not show: the BIST address while the macro is
-  disabled, the job queue's patch compare, the bridge reset synchroniser's
-  first stage, the lost-line flag on a fill that already writes zeros, and
-  the decoder's bad-type flag. The extra dirty-bit write and the idle term
-  now have tests, and the scan flush fails on a BIST clock gate that ignores
-  `scan_en`.
-- runs/signoff.csv holds the figures of the run at 47a7583. The shift
-  constraints changed after it, so the next run's slack figures will move
-  and must be recorded again.
+  behaviour that the ports do not show.
+
+## Hand-off views
+
+`make views` (and `make signoff`) writes the views for chip integration
+into `build/views/` from the final database; doc/integration.rst tells how
+to use them.
+
+| file | contents | read back by |
+|---|---|---|
+| `aswan_rohcd.gds` | the block with fill | |
+| `aswan_rohcd.lef` | abstract: ports on their edges, the feed pads as VDD and VSS pins, obstructions, the keep-out open below TopMetal1 | OpenROAD with the kit's technology LEF and the Liberty views |
+| `aswan_rohcd_{slow,typ,fast}.lib` | timing model in `func`, one session per corner | same |
+| `aswan_rohcd.v`, `aswan_rohcd.pg.v` | final netlist without and with supply connections | OpenROAD with the kit's views |
+| `aswan_rohcd_{slow,typ,fast}.spef` | extracted parasitics, resistance and capacitance at 1.12, 1.00 and 0.88 of nominal | OpenROAD onto the netlist with each mode's SDC |
+| `aswan_rohcd_{func,mbist,shift}.sdc` | constraints of each mode | same |
+| `reports/timing_*` | setup and hold by mode and corner, worst paths, summary | |
+| `reports/ir_*`, `reports/current_density.txt` | IR drop per net, worst points, current density by layer (`make views-ir` after the sign-off) | |
+
+In the closure run every read-back passed (`build/views/reports/readback_*.log`).
 
 ## Layout of the repository
 
@@ -140,8 +145,11 @@ floorplan) and the current-density check after the sign-off's IR run, each
 with its seen-to-fail case; `build/signoff-own.txt` lists their results.
 `make signoff SIGNOFF_ARGS=--record` also writes the run's figures to
 runs/signoff.csv. Stages can be built one at a time: `make place`, `stitch`,
-`cts`, `groute`, `decap`, `droute`, `eco`, `gds`, `views`. At 12 threads
-the detailed route and the ECO's route take about 90 minutes each and the
-sign-off run about two hours, most of it in the kit's DRC deck. Other targets:
+`cts`, `groute`, `decap`, `droute`, `eco`, `gds`, `views`. At 10 to 13
+threads the flow reaches the filled GDS in about 1 hour 40 minutes and the
+sign-off run takes about two hours, most of it in the kit's DRC deck.
+`make clock-report` gives latency, skew and clock-pin slew by tree and
+`make calibrate-rc` compares placement-estimated wire capacitance with the
+routed extraction. Other targets:
 `make model` (Murphi models, outside CI), `make place-timing` (slack of the
 placed block in every mode).

@@ -124,3 +124,64 @@ had just changed. The worst path after it runs from
 fanout and that drives 0.270 pF (1.3 ns). A second ECO round on the
 ECO's output, run by hand in a scratch folder with the same script, is
 recorded below.
+
+Sign-off
+--------
+
+The sign-off ended with ``SIGNOFF FAIL``, 21 checks passed::
+
+    SIGNOFF FAIL aswan_rohcd (not signed off): 21 passed; failed: rtl, routing,
+    antenna, drc, clocks; open: lvs, slack, electrical
+
+rtl, antenna and clocks failed only on open-list rows under which nothing
+failed any more, and routing also on three such rows; those rows are
+removed. What the run found:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - last routed block (routed-signoff)
+     - this run
+   * - rtl
+     - 13 outputs, 4,364 registers differ
+     - pass (177 of 40,790 points on random cycles)
+   * - routing
+     - 19,285 minimum area, 8 spacing, 6 shorts
+     - one VDD to VSS short at the feed pad at (1075.455, 22.000) um
+   * - antenna
+     - 46 nets
+     - pass
+   * - setup, slow
+     - -0.729 ns, 215 endpoints
+     - -0.875 ns, 60 endpoints
+   * - hold
+     - -0.010 ns func, -0.277 ns shift
+     - func and mbist pass; shift -0.062 ns on 12 endpoints
+   * - clock-pin slew, typical
+     - 6 pins at 497 ps
+     - pass
+   * - electrical, slow
+     - 410 slew, 205 capacitance
+     - 115 slew, 105 capacitance
+   * - IR drop
+     - 0.81% on Metal5 sources
+     - 1.07% VDD, 1.03% VSS on the TopMetal1 feed pads
+   * - DRC
+     - 91,614 markers
+     - 3: AFil.g (Activ 34.78%), M1.j (Metal1 32.70%), M1Fil.h (one window)
+   * - LVS
+     - the 6 shorts
+     - the feed-pad short only
+
+The own checks beside it: scan chains, scan flush, the four-state run and
+the utilization check pass with their seen-to-fail cases. The strict
+antenna deck found 12 markers above 220; the decap check found no decap
+cells, because the ECO's antenna rounds removed them with the fillers and
+put back fill cells only; and the spares check's seen-to-fail case did not
+fail, since with one group removed every cell is still within 131.4 um of
+a group. The current-density check found 2 Metal1 segments at 72.4%.
+
+The short comes from the grid pins: pdngen draws a pin along every strap,
+and by placement the pin of a VSS strap that pdn.tcl cuts short beside the
+VDD feed pad spans the whole height again, so it touches the pad.

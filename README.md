@@ -27,11 +27,13 @@ NUM_CORES=12 SIGNOFF_ARGS=--record` ran at commit dc09743 on an empty build
 folder (runs/closure-preroute.rst and runs/closure-routed.rst). From
 synthesis to the filled GDS the flow took about 1 hour 40 minutes; the
 detailed route converged with no violation in 32 minutes and the routed ECO
-kept every wire and routed 639 nets again in 29 minutes. When this was
-written the sign-off run had finished every check but the kit's DRC deck;
-the table gives what it had judged. CI passed on commit a6263d0 in a clean
-clone (18 minutes at 4 threads); the later commits change only the ECO and
-documents.
+kept every wire and routed 639 nets again in 29 minutes. The sign-off
+ended with `SIGNOFF FAIL`: 21 checks passed, lvs, slack and electrical are
+open with listed misses, and rtl, routing, antenna, clocks and drc failed,
+four of them only on open-list rows that the run left with nothing under
+them (those rows are now removed) and drc on Activ density, which was not
+listed. CI passed on commit 4803606 in a clean clone (18 minutes at 4
+threads).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -52,10 +54,12 @@ documents.
 | clock edges | 150 ps at typical | pass | same run, clocks check |
 | signal edges and loads | Liberty limits | 115 slew and 105 capacitance misses at slow (worst 4.48 ns, 441 fF) | same run; open |
 | static IR drop | 1.6% at the workload (2% at 1.25 times) | 1.07% VDD, 1.03% VSS, sources on the TopMetal1 feed pads | same run, ir check |
-| power, workload | recorded | 124 mW | same run |
+| power, workload | recorded | 123.6 mW | same run |
 | grid current density | under 70% of the LEF's DC limits | 72.4% on 2 Metal1 segments (was 84.6%) | same run, own check; open |
-| density (kit deck alone, on the filled GDS) | 35% global on Activ and Metal1 to Metal5 | Metal2 to Metal5 38.8 to 53.9%; Metal1 32.7% and Activ 34.8% under | klayout density deck on the same GDS; open |
-| DRC with fill | no marker | not finished when written | same run |
+| density | 35% global | Metal2 to Metal5 38.8 to 53.9%, TopMetal1 38.0%, TopMetal2 42.8% | kit density deck on the same GDS |
+| strict antenna deck | ratio at most 220 | 12 markers (worst 257 on TopMetal2 over Metal1 gates) | same run, own check; open |
+| decap | every row gap that can take one | none in the final block | same run, own check; open |
+| DRC with fill | no marker | 3 markers: Metal1 32.7% and Activ 34.8% global, one Metal1 window at the keep-out under 25% | same run, 3,574 s; open |
 | LVS | clean | only the VDD to VSS short at the feed pad, no open | same run; open |
 
 Open items, each with its figure and cause in the runs records and
@@ -82,6 +86,11 @@ signoff/pending:
   keeps Metal1 and Activ outside every cell outline.
 - Two Metal1 rail segments reach 72.4% of the DC limit at
   (993.05, 423.36) um.
+- The strict antenna deck finds 12 markers above a ratio of 220 (402 on the
+  last routed block).
+- The spares check's seen-to-fail case, one spare group removed, passes on
+  this layout (worst reach 131.4 um against 150 um), so that case no longer
+  shows the check failing and needs a harder cut.
 - Five mutants survive the bench. Each is argued in doc/mutants.rst as
   behaviour that the ports do not show.
 

@@ -21,10 +21,19 @@ empty square at the southwest corner.
 
 ## Status
 
-The design is **not signed off**. RTL freeze is declared at commit 38abc11,
-and the outline is frozen at 2744.16 x 1829.52 um. `make signoff
-NUM_CORES=12 SIGNOFF_ARGS=--record` ran at commit dc09743 on an empty build
-folder (runs/closure-preroute.rst and runs/closure-routed.rst). From
+**Release 1.0** is this repository at commit dc09743 with the records of
+its run: the flow and constraints of that commit produced every figure
+below, and the later commits up to the release change only documents and
+the open list. The design is **not signed off**; the misses are listed
+below with their causes, and the hand-off views come from that run's final
+database.
+
+RTL freeze is declared at commit 38abc11, and the outline is frozen at
+2744.16 x 1829.52 um. `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` ran
+at commit dc09743 on a build folder that was empty at the start of the day;
+its stages up to global route came from the day's earlier runs in that
+folder, whose content stamps matched the commit (runs/closure-preroute.rst
+and runs/closure-routed.rst). From
 synthesis to the filled GDS the flow took about 1 hour 40 minutes; the
 detailed route converged with no violation in 32 minutes and the routed ECO
 kept every wire and routed 639 nets again in 29 minutes. The sign-off

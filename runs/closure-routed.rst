@@ -185,3 +185,61 @@ a group. The current-density check found 2 Metal1 segments at 72.4%.
 The short comes from the grid pins: pdngen draws a pin along every strap,
 and by placement the pin of a VSS strap that pdn.tcl cuts short beside the
 VDD feed pad spans the whole height again, so it touches the pad.
+
+Own checks that did not run in the command
+------------------------------------------
+
+While the sign-off ran, an edit of flow/pdn.tcl in the working tree
+(tried and taken back) changed the grid stage's content stamp, and the own
+checks that run through make (from ``floorplan-check`` on) started to
+rebuild the stages from the grid. That rebuild was stopped before it
+reached the routed database; the databases of the run (``8_1_routed``,
+``8_2_eco``, ``final``) and the views are the run's own, but the stages
+from ``4_pdn`` to ``7_3_decap`` in the build folder were rebuilt from the
+edited script. So ``floorplan-check``, ``floorplan-check-fails``,
+``current-density``, ``current-density-fails``, ``views-readback-fails``
+and ``views-ir`` have no result from ``make signoff``. They were run by hand
+on the run's final database instead, with the same scripts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - floorplan check, final database
+     - pass
+   * - floorplan check, moved pin and macro
+     - fails, as it must
+   * - current density, the sign-off's IR run
+     - fail: Metal1 72.4% on 2 segments at (993.05, 423.36) um; Via1 to
+       Via4 6.4%, Metal4 15.7%, Metal5 47.1%, TopVia1 28.3%, TopMetal1 28.6%
+   * - current density, the bad case
+     - fails, as it must
+   * - views read-back seen-to-fail cases, IR reports beside the views
+     - not run
+
+Second ECO round, by hand
+-------------------------
+
+The same ECO script ran once more on the run's ``8_2_eco.odb`` with its
+extraction, in a scratch folder at 3 threads (``FLOW_SPEF`` pointing at
+``8_2_eco_rc``), and ``flow/extract.tcl`` judged the result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - after round 1
+     - after round 2
+   * - setup, slow (flow's extraction)
+     - -0.891 ns, TNS -19.3 ns
+     - -0.221 ns, TNS -2.67 ns
+   * - hold, fast
+     - +0.034 ns
+     - +0.052 ns
+   * - nets routed again
+     - 639
+     - 68, no routing violation, no antenna net
+
+This round is now a stage of the flow (``8_3_eco``), after release 1.0,
+and has not run through ``make signoff``.

@@ -104,9 +104,13 @@ global_route -start_incremental
 # route of the changed nets moves (0.045 ns of hold on the last routed run).
 repair_design
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10 -skip_last_gasp
-# scan_en is left free for hold, so that shift paths are repaired too.
+# scan_en is left free for hold, so that shift paths are repaired too, and
+# the scan inputs get the hold check that shift mode gives them (the same
+# zero minimum delay). The closure run missed it on 12 scan_in paths.
 unset_case_analysis [get_ports scan_en]
+reset_path -hold -from [get_ports scan_in*]
 repair_timing -hold -hold_margin 0.05
+set_false_path -hold -from [get_ports scan_in*]
 set_case_analysis 0 [get_ports scan_en]
 
 legalize_new_cells $cells_before
@@ -123,8 +127,8 @@ puts "ECO: $changed nets changed and routed again"
 # router refuse to read back the kept wires (DRT-1010, seen before the
 # macros' pins were put on the tracks), every net is routed again from its
 # guides, and the summary says so.
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/8_2_eco_congestion.rpt
-set drc_report $reports/8_2_eco_drc.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/[file rootname [file tail $::env(FLOW_OUTPUT)]]_congestion.rpt
+set drc_report $reports/[file rootname [file tail $::env(FLOW_OUTPUT)]]_drc.rpt
 set route_args [list -output_drc $drc_report -drc_report_iter_step 5 -verbose 1 -droute_end_iter 15]
 set start [clock seconds]
 set full_route 0
@@ -149,13 +153,15 @@ for {set round 0} {$round < 2 && [check_antennas] > 0} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30 -allow_congestion
   global_route -start_incremental
   legalize_new_cells $cells_before
+  # remove_fillers took the decap out too (the closure run ended with none).
+  puts "Decap cells: [place_decap_cells DECAP_ANT_${round}_]"
   filler_placement -prefix FILLER_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   incr changed [changed_nets $cells_before $pins_before]
   global_route -end_incremental -allow_congestion
   detailed_route {*}$route_args
 }
-check_antennas -report_file $reports/8_2_eco_antennas.txt
+check_antennas -report_file $reports/[file rootname [file tail $::env(FLOW_OUTPUT)]]_antennas.txt
 set minutes [expr {([clock seconds] - $start) / 60.0}]
 
 write_stage
@@ -171,7 +177,7 @@ close $handle
 if {$violations > 0} {
   puts "WARNING: $violations routing violations remain after the ECO, see $drc_report"
 }
-set report [open $reports/8_2_eco_summary.txt w]
+set report [open $reports/[file rootname [file tail $::env(FLOW_OUTPUT)]]_summary.txt w]
 puts $report [format "drc_violations %d\nantenna_violations %d\nnets_changed %d\nfull_route %d\nroute_minutes %.1f" \
   $violations [check_antennas] $changed $full_route $minutes]
 close $report

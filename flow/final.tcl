@@ -5,6 +5,67 @@ open_stage $::env(FLOW_INPUT)
 # SUPPLIES
 global_connect
 
+# SUPPLY PINS
+# The grid's pins on TopMetal1 follow the straps as pdngen drew them, and by
+# placement they span the whole height again, also where a strap was cut
+# short beside a feed pad of the other net (one VDD to VSS short at
+# (1075.455, 22.000) um in the closure run). Each pin shape is clipped to the
+# straps and pads of its own net.
+set block [ord::get_db_block]
+set top_metal [[ord::get_db_tech] findLayer TopMetal1]
+set clipped 0
+foreach net_name {VDD VSS} {
+  set metal {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $top_metal} {
+        lappend metal [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach bterm [[$block findNet $net_name] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set shapes {}
+      set changed 0
+      foreach pin [$bpin getBoxes] {
+        set shape [list [$pin getTechLayer] [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
+        if {[$pin getTechLayer] ne $top_metal} {
+          lappend shapes $shape
+          continue
+        }
+        set low [$pin yMax]
+        set high [$pin yMin]
+        foreach box $metal {
+          lassign $box x1 y1 x2 y2
+          if {$x1 <= [$pin xMin] && $x2 >= [$pin xMax] && $y1 < [$pin yMax] && $y2 > [$pin yMin]} {
+            set low [expr {min($low, max($y1, [$pin yMin]))}]
+            set high [expr {max($high, min($y2, [$pin yMax]))}]
+          }
+        }
+        if {$low == [$pin yMin] && $high == [$pin yMax]} {
+          lappend shapes $shape
+          continue
+        }
+        set changed 1
+        incr clipped
+        if {$high > $low} {
+          lappend shapes [list $top_metal [$pin xMin] $low [$pin xMax] $high]
+        }
+      }
+      if {!$changed} {
+        continue
+      }
+      odb::dbBPin_destroy $bpin
+      set bpin [odb::dbBPin_create $bterm]
+      foreach shape $shapes {
+        odb::dbBox_create $bpin {*}$shape
+      }
+      $bpin setPlacementStatus FIRM
+    }
+  }
+}
+puts "Supply pin shapes clipped to their own net's metal: $clipped"
+
 # FINAL VIEWS
 # The GDS is streamed from the DEF, with fill added to the GDS alone.
 write_stage

@@ -4,6 +4,7 @@ GROUTE_ODB := $(FLOW_BUILD)/7_2_groute.odb
 DECAP_ODB ?= $(FLOW_BUILD)/7_3_decap.odb
 ROUTED_ODB := $(FLOW_BUILD)/8_1_routed.odb
 ECO_ODB := $(FLOW_BUILD)/8_2_eco.odb
+ECO2_ODB := $(FLOW_BUILD)/8_3_eco.odb
 
 .PHONY: cts groute droute eco clock-report calibrate-rc
 
@@ -28,10 +29,17 @@ $(ECO_ODB): $(ROUTED_ODB) $(FLOW_BUILD)/stamps/eco.sha
 	export FLOW_SPEF=$(FLOW_BUILD)/8_1_routed_rc; $(call OPENROAD_STAGE,flow/eco.tcl,$<,$@)
 	$(call OPENROAD_STAGE,flow/extract.tcl,$@,$(FLOW_BUILD)/8_2_eco_rc)
 
+# A second round repairs on the first round's extraction what that round's
+# own route changed (by hand in the closure run: -0.891 to -0.221 ns, 68
+# nets routed again).
+$(ECO2_ODB): $(ECO_ODB) $(FLOW_BUILD)/stamps/eco.sha
+	export FLOW_SPEF=$(FLOW_BUILD)/8_2_eco_rc; $(call OPENROAD_STAGE,flow/eco.tcl,$<,$@)
+	$(call OPENROAD_STAGE,flow/extract.tcl,$@,$(FLOW_BUILD)/8_3_eco_rc)
+
 cts: $(CTS_ODB)
 groute: $(GROUTE_ODB)
 droute: $(ROUTED_ODB)
-eco: $(ECO_ODB)
+eco: $(ECO2_ODB)
 
 # CLOCK TREES BY ROOT
 # Latency, skew and clock-pin slew of each tree (a clock port or a clock

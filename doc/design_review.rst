@@ -285,7 +285,9 @@ open.
        y = 546.79 um are off the 0.42 um grid), incremental ECO routing,
        the heavy repair and the diodes at global route, and a whole run in
        about six hours at fixed thread counts.
-     - run record of the release run with its stage times, open
+     - runs closure-routed: the ECO kept every wire and routed 639 nets
+       again in 29 minutes without DRT-1010, and the flow reached the
+       filled GDS in about 1 hour 40 minutes
    * - C4
      - The estimates before routing do not predict the sign-off. Global
        route gave -0.39 ns where the routed extraction gave -1.23 ns (run
@@ -297,8 +299,10 @@ open.
      - The flow's slow corner is the sign-off's (RC scaling, extraction
        rules and derates), and the layer RC used before routing is
        calibrated net by net against extraction.
-     - calibration table in the closure run record and routed slack at
-       sign-off, open
+     - runs closure-routed: the sign-off extracts with the flow's rules and
+       scales capacitance by 1.12, and the flow's slow corner now does the
+       same (-0.891 ns in the flow, -0.875 ns at sign-off); placement
+       estimates are 4 to 7% low on short nets and 18% low on long ones
    * - C5
      - A uniform setup margin before routing of the size that C4 shows
        (1.23 - 0.39 = 0.84 ns) exceeds the 0.69 ns that SRAM-launched paths

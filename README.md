@@ -64,12 +64,24 @@ threads).
 | signal edges and loads | Liberty limits | 115 slew and 105 capacitance misses at slow (worst 4.48 ns, 441 fF) | same run; open |
 | static IR drop | 1.6% at the workload (2% at 1.25 times) | 1.07% VDD, 1.03% VSS, sources on the TopMetal1 feed pads | same run, ir check |
 | power, workload | recorded | 123.6 mW | same run |
-| grid current density | under 70% of the LEF's DC limits | 72.4% on 2 Metal1 segments (was 84.6%) | same run, own check; open |
+| grid current density | under 70% of the LEF's DC limits | 72.4% on 2 Metal1 segments (was 84.6%) | same run's IR, own check run by hand; open |
 | density | 35% global | Metal2 to Metal5 38.8 to 53.9%, TopMetal1 38.0%, TopMetal2 42.8% | kit density deck on the same GDS |
 | strict antenna deck | ratio at most 220 | 12 markers (worst 257 on TopMetal2 over Metal1 gates) | same run, own check; open |
 | decap | every row gap that can take one | none in the final block | same run, own check; open |
 | DRC with fill | no marker | 3 markers: Metal1 32.7% and Activ 34.8% global, one Metal1 window at the keep-out under 25% | same run, 3,574 s; open |
 | LVS | clean | only the VDD to VSS short at the feed pad, no open | same run; open |
+
+Six own checks (floorplan, current density, the views' seen-to-fail cases
+and IR reports) have no result from the command itself: a stage rebuild,
+set off by an edit in the working tree while it ran, was stopped, and the
+floorplan and current-density checks were run by hand on the run's final
+database (runs/closure-routed.rst).
+
+After release 1.0 the flow gained, without a `make signoff` run yet: a
+second routed ECO round (run by hand on the release database it took setup
+from -0.891 to -0.221 ns on the flow's extraction), hold repair on the scan
+inputs in the ECO, decap put back after the ECO's antenna rounds, and grid
+pins clipped to their own net's metal in the final stage.
 
 Open items, each with its figure and cause in the runs records and
 signoff/pending:

@@ -41,8 +41,8 @@ ended with `SIGNOFF FAIL`: 21 checks passed, lvs, slack and electrical are
 open with listed misses, and rtl, routing, antenna, clocks and drc failed,
 four of them only on open-list rows that the run left with nothing under
 them (those rows are now removed) and drc on Activ density, which was not
-listed. CI passed on commit 4803606 in a clean clone (18 minutes at 4
-threads).
+listed. CI passed on commit 7f6bf22 in a clean clone (11 minutes at 8
+threads); the later commits change only documents.
 
 | target | limit | measured | run |
 |---|---|---|---|

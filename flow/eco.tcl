@@ -86,6 +86,62 @@ proc changed_nets {cells_before pins_before} {
   return [dict size $changed]
 }
 
+# Nets whose extracted slew or capacitance breaks the Liberty limit after
+# repair_design. repair_design judges its fix with its own wire estimate,
+# which takes the straight route; a net that the router leads round an SRAM
+# can carry three times the estimated capacitance (an o21ai_1 in the context
+# cache drove 0.298 pF extracted against 0.094 pF estimated, 4.5 ns of
+# slew), so the estimate counts it as repaired while the limit is still
+# broken. Each such net gets a buf_8 beside its driver, which then drives
+# only the buffer's input. Clock nets and nets driven by a port are left to
+# the clock tree and the port budgets.
+proc extracted_violators {} {
+  set text [sta::redirect_string_begin; report_check_types -max_slew -max_capacitance -violators -digits 3; sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)$} [string trim $line] -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc buffer_extracted_violators {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  set drivers {}
+  foreach name [extracted_violators] {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        dict set drivers [$net getName] $candidate
+      }
+    }
+  }
+  set added 0
+  dict for {net_name driver} $drivers {
+    set net [$driver getNet]
+    set inst [$driver getInst]
+    set buffer [odb::dbInst_create $block $master eco_slewbuf_$added]
+    set inner [odb::dbNet_create $block eco_slewbuf_net_$added]
+    $driver disconnect
+    $driver connect $inner
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm X] connect $net
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+  return $added
+}
+
 # REPAIR
 # Filler and decap cells leave no room for new cells, so they are taken
 # out and placed again once the repair is legalized.
@@ -103,12 +159,17 @@ global_route -start_incremental
 # The parasitics are the sign-off's, so the margins cover only what the
 # route of the changed nets moves (0.045 ns of hold on the last routed run).
 repair_design
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10 -skip_last_gasp
+puts "ECO: [buffer_extracted_violators] buffers at drivers of nets over their slew or capacitance limit"
+# The first round repairs on the routed block's extraction; later rounds
+# keep 0.15 ns, since a round's own estimate of the nets it changed read
+# -0.054 ns where the extraction of its result gave -0.221 ns.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.05}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10 -skip_last_gasp
 # scan_en is left free for hold, so that shift paths are repaired too, and
 # the scan inputs get the hold check that shift mode gives them (the same
 # zero minimum delay). The closure run missed it on 12 scan_in paths.
 unset_case_analysis [get_ports scan_en]
-reset_path -hold -from [get_ports scan_in*]
+unset_path_exceptions -hold -from [get_ports scan_in*]
 repair_timing -hold -hold_margin 0.05
 set_false_path -hold -from [get_ports scan_in*]
 set_case_analysis 0 [get_ports scan_en]

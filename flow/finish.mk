@@ -30,7 +30,7 @@ SPARES_CHECK_ODB ?= $(FLOW_BUILD)/6_1_spares.odb
 spares-check: $(SPARES_CHECK_ODB)
 	python3 scripts/check_spares.py $<
 
-# The check must reject a copy with one spare group removed.
+# The check must reject a copy without the spare groups near the core's centre.
 spares-check-fails: $(SPARES_CHECK_ODB)
 	FLOW_INPUT=$< FLOW_OUTPUT=$(FLOW_BUILD)/spares_bad.odb \
 	  openroad -exit -no_init tests/cases/spares_bad.tcl
@@ -54,7 +54,7 @@ decap-check-fails: $(DECAP_CHECK_ODB)
 	! python3 scripts/check_decap.py $(FLOW_BUILD)/decap_bad.odb
 
 # FINAL DATABASE
-$(FINAL_ODB): $(FLOW_BUILD)/8_3_eco.odb $(FLOW_BUILD)/stamps/final.sha
+$(FINAL_ODB): $(FLOW_BUILD)/8_4_eco.odb $(FLOW_BUILD)/stamps/final.sha
 	mkdir -p $(@D)
 	$(call OPENROAD_STAGE,flow/final.tcl,$<,$@)
 

@@ -5,6 +5,7 @@ DECAP_ODB ?= $(FLOW_BUILD)/7_3_decap.odb
 ROUTED_ODB := $(FLOW_BUILD)/8_1_routed.odb
 ECO_ODB := $(FLOW_BUILD)/8_2_eco.odb
 ECO2_ODB := $(FLOW_BUILD)/8_3_eco.odb
+ECO3_ODB := $(FLOW_BUILD)/8_4_eco.odb
 
 .PHONY: cts groute droute eco clock-report calibrate-rc
 
@@ -32,14 +33,21 @@ $(ECO_ODB): $(ROUTED_ODB) $(FLOW_BUILD)/stamps/eco.sha
 # A second round repairs on the first round's extraction what that round's
 # own route changed (by hand in the closure run: -0.891 to -0.221 ns, 68
 # nets routed again).
+# Later rounds keep a setup margin of 0.15 ns (see flow/eco.tcl).
 $(ECO2_ODB): $(ECO_ODB) $(FLOW_BUILD)/stamps/eco.sha
-	export FLOW_SPEF=$(FLOW_BUILD)/8_2_eco_rc; $(call OPENROAD_STAGE,flow/eco.tcl,$<,$@)
+	export FLOW_SPEF=$(FLOW_BUILD)/8_2_eco_rc ECO_SETUP_MARGIN=0.15; $(call OPENROAD_STAGE,flow/eco.tcl,$<,$@)
 	$(call OPENROAD_STAGE,flow/extract.tcl,$@,$(FLOW_BUILD)/8_3_eco_rc)
+
+# A third round: the second left -0.221 ns on context-cache paths through
+# buffers that it had added and whose nets the router led round an SRAM.
+$(ECO3_ODB): $(ECO2_ODB) $(FLOW_BUILD)/stamps/eco.sha
+	export FLOW_SPEF=$(FLOW_BUILD)/8_3_eco_rc ECO_SETUP_MARGIN=0.15; $(call OPENROAD_STAGE,flow/eco.tcl,$<,$@)
+	$(call OPENROAD_STAGE,flow/extract.tcl,$@,$(FLOW_BUILD)/8_4_eco_rc)
 
 cts: $(CTS_ODB)
 groute: $(GROUTE_ODB)
 droute: $(ROUTED_ODB)
-eco: $(ECO2_ODB)
+eco: $(ECO3_ODB)
 
 # CLOCK TREES BY ROOT
 # Latency, skew and clock-pin slew of each tree (a clock port or a clock

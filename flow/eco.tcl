@@ -86,15 +86,18 @@ proc changed_nets {cells_before pins_before} {
   return [dict size $changed]
 }
 
-# Nets whose extracted slew or capacitance breaks the Liberty limit after
+# Pins whose extracted slew or capacitance breaks the Liberty limit after
 # repair_design. repair_design judges its fix with its own wire estimate,
 # which takes the straight route; a net that the router leads round an SRAM
 # can carry three times the estimated capacitance (an o21ai_1 in the context
 # cache drove 0.298 pF extracted against 0.094 pF estimated, 4.5 ns of
 # slew), so the estimate counts it as repaired while the limit is still
-# broken. Each such net gets a buf_8 beside its driver, which then drives
-# only the buffer's input. Clock nets and nets driven by a port are left to
-# the clock tree and the port budgets.
+# broken. A buf_8 goes beside the driver of each such net, so that the
+# driver sees only the buffer's input, and beside each input whose own slew
+# limit is broken on a net whose driver got none (an SRAM's data inputs
+# allow 0.595 ns). Clock nets, nets with a port and dont_touch nets are
+# left alone. The buffers are named after the round, so that later rounds
+# add their own.
 proc extracted_violators {} {
   set text [sta::redirect_string_begin; report_check_types -max_slew -max_capacitance -violators -digits 3; sta::redirect_string_end]
   set pins {}
@@ -106,37 +109,74 @@ proc extracted_violators {} {
   return $pins
 }
 
-proc buffer_extracted_violators {} {
+# The report names pins as STA does; the database escapes the brackets in
+# an instance's name but not in its terminal's.
+proc db_iterm {name} {
+  set slash [string last / $name]
+  set inst [string map {\[ \\[ \] \\]} [string range $name 0 [expr {$slash - 1}]]]
+  return [[ord::get_db_block] findITerm $inst/[string range $name [expr {$slash + 1}] end]]
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc add_buffer_at {name iterm} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+  if {$buffer eq "NULL"} {
+    error "ECO: cannot create buffer $name"
+  }
+  lassign [pin_centre $iterm] x y
+  set width [[$buffer getMaster] getWidth]
+  $buffer setLocation [expr {max(0, $x - $width / 2)}] $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc buffer_extracted_violators {prefix} {
+  set block [ord::get_db_block]
   set drivers {}
+  set loads {}
   foreach name [extracted_violators] {
-    set iterm [$block findITerm $name]
+    set iterm [db_iterm $name]
     if {$iterm eq "NULL"} {
+      puts "ECO: no pin $name in the database"
       continue
     }
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0 || [$net isDoNotTouch]} {
       continue
     }
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        dict set drivers [$net getName] $candidate
-      }
+    if {[$iterm isOutputSignal]} {
+      dict set drivers [$net getName] $iterm
+    } elseif {[$iterm isInputSignal]} {
+      dict set loads $name $iterm
     }
   }
   set added 0
   dict for {net_name driver} $drivers {
     set net [$driver getNet]
-    set inst [$driver getInst]
-    set buffer [odb::dbInst_create $block $master eco_slewbuf_$added]
-    set inner [odb::dbNet_create $block eco_slewbuf_net_$added]
+    set buffer [add_buffer_at ${prefix}_$added $driver]
+    set inner [odb::dbNet_create $block ${prefix}_net_$added]
     $driver disconnect
     $driver connect $inner
     [$buffer findITerm A] connect $inner
     [$buffer findITerm X] connect $net
-    $buffer setLocation {*}[$inst getLocation]
-    $buffer setPlacementStatus PLACED
+    incr added
+  }
+  dict for {name load} $loads {
+    set net [$load getNet]
+    if {[dict exists $drivers [$net getName]]} {
+      continue
+    }
+    set buffer [add_buffer_at ${prefix}_$added $load]
+    set inner [odb::dbNet_create $block ${prefix}_net_$added]
+    $load disconnect
+    $load connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
     incr added
   }
   return $added
@@ -159,7 +199,7 @@ global_route -start_incremental
 # The parasitics are the sign-off's, so the margins cover only what the
 # route of the changed nets moves (0.045 ns of hold on the last routed run).
 repair_design
-puts "ECO: [buffer_extracted_violators] buffers at drivers of nets over their slew or capacitance limit"
+puts "ECO: [buffer_extracted_violators [file rootname [file tail $::env(FLOW_OUTPUT)]]_slewbuf] buffers at drivers and inputs over their slew or capacitance limit"
 # The first round repairs on the routed block's extraction; later rounds
 # keep 0.15 ns, since a round's own estimate of the nets it changed read
 # -0.054 ns where the extraction of its result gave -0.221 ns.

@@ -351,3 +351,20 @@ open.
        the RTL would ignore a flush while ``STATUS[4]`` is high or a start
        is taken in the same write, which needs a change after RTL freeze.
      - bench case with a flush during the test, open
+   * - C9
+     - ``repair_design`` in the routed ECO judges its fixes with its own
+       straight-line wire estimate. A net that the router leads round an
+       SRAM carries up to three times that capacitance (0.298 pF extracted
+       against 0.094 pF estimated for one context-cache net, 4.47 ns of
+       slew), so the ECO counts it as repaired and the limit stays broken:
+       115 slew and 105 capacitance misses at the release 1.0 sign-off.
+       The same estimate makes each round's setup figure optimistic on the
+       nets it changed (-0.054 ns estimated, -0.221 ns extracted).
+     - high
+     - After ``repair_design``, every pin that the extraction still puts
+       over its limit gets a buffer beside the driver, or beside an input
+       with its own tighter limit (SRAM data inputs); three ECO rounds, each
+       on the last one's extraction, with 0.15 ns of setup margin after the
+       first.
+     - runs eco-round3 (219 to 53 pins and -0.221 to -0.095 ns in one
+       round on the release 1.0 database); the next closure run

@@ -145,10 +145,19 @@ tree, and area is the standard-cell area after the stage.
      - 0
      - 0 after the route and the ECO; 1 short at a feed pad
      - 1,589,162 placed (95,617 cells)
+   * - eco-round3
+     - release 1.0 database after the hand-run second round, commit 62b0f50
+     - third routed ECO round, by hand
+     - -0.095 (flow's extraction)
+     - -0.281
+     - +0.053 (fast, flow's extraction)
+     - 0
+     - 0 routing violations
+     - see record
 
 Slack after the clock tree is at both corners; hold there is the worst of
 both. Records: :doc:`first-synthesis`, :doc:`placement-16`,
 :doc:`placement-links`, :doc:`routing-channel`, :doc:`clock-tree`,
 :doc:`first-pass`, :doc:`signoff-decap`, :doc:`routed-pass`,
 :doc:`routed-signoff`, :doc:`rtl-check`, :doc:`closure-preroute`, :doc:`fill`,
-:doc:`closure-routed`.
+:doc:`closure-routed`, :doc:`eco-round3`.

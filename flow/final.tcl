@@ -5,6 +5,20 @@ open_stage $::env(FLOW_INPUT)
 # SUPPLIES
 global_connect
 
+# NAMES
+# A Verilog identifier cannot begin with a digit, and the ECO rounds of
+# release 1.1 named their buffers and nets after the round (8_2_eco_...),
+# which the netlist read-back refused (STA-0171). Such cells and nets get
+# the prefix eco_.
+set renamed 0
+foreach object [concat [[ord::get_db_block] getInsts] [[ord::get_db_block] getNets]] {
+  if {[regexp {^[0-9]} [$object getName]]} {
+    $object rename eco_[$object getName]
+    incr renamed
+  }
+}
+puts "Cells and nets renamed to begin with a letter: $renamed"
+
 # SUPPLY PINS
 # The grid's pins on TopMetal1 follow the straps as pdngen drew them, and by
 # placement they span the whole height again, also where a strap was cut

@@ -206,7 +206,7 @@ global_route -start_incremental
 # The parasitics are the sign-off's, so the margins cover only what the
 # route of the changed nets moves (0.045 ns of hold on the last routed run).
 repair_design
-puts "ECO: [buffer_extracted_violators [file rootname [file tail $::env(FLOW_OUTPUT)]]_slewbuf] buffers at drivers and inputs over their slew or capacitance limit"
+puts "ECO: [buffer_extracted_violators eco_[file rootname [file tail $::env(FLOW_OUTPUT)]]_slewbuf] buffers at drivers and inputs over their slew or capacitance limit"
 # The first round repairs on the routed block's extraction; later rounds
 # keep 0.15 ns, since a round's own estimate of the nets it changed read
 # -0.054 ns where the extraction of its result gave -0.221 ns.

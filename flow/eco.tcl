@@ -12,13 +12,11 @@ set block [ord::get_db_block]
 
 # EXTRACTED PARASITICS
 # flow/extract.tcl wrote the routed block's SPEF at the sign-off's corners.
-# The placement estimate goes in first, so that the nets that the repair
-# changes get an estimate of their wires: with the SPEF alone the repair
-# timed them with no wire at all (EST-0027, wire load models, of which the
-# kit has none), and each round's own figure came out optimistic. The SPEF
-# read after it takes precedence on every net it holds (-0.095 ns either
-# way on the third-round test database).
-estimate_parasitics -placement
+# The nets that the repair changes have no estimate of their wires, so the
+# repair times them with none (EST-0027: wire load models, of which the kit
+# has none), and each round's own figure comes out optimistic. A placement
+# estimate read before the SPEF stopped the round at repair_design with
+# EST-0104 (inconsistent parasitics state), so it is not used.
 foreach {corner scale} $rc_scale {
   read_spef -corner $corner $::env(FLOW_SPEF)_$corner.spef
 }

@@ -19,6 +19,26 @@ foreach object [concat [[ord::get_db_block] getInsts] [[ord::get_db_block] getNe
 }
 puts "Cells and nets renamed to begin with a letter: $renamed"
 
+# FILLER CELLS
+# The ECO rounds place decap cells and then filler cells in one session,
+# after a legalization, and the placer's grid from that legalization does
+# not hold the new decap cells: in release 1.1 fill cells overlapped decap
+# cells 113,508 times, which failed the placement check, the decap check's
+# row count and LVS (VDD to VSS inside a fill cell over a decap cell). The
+# fill cells carry no signal pins and no wire ends on them, so they are
+# removed here and placed again in this session, whose placer grid is built
+# with the decap cells in it. The decap cells stay where they were routed.
+set removed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+filler_placement -prefix FILLER_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+puts "Fill cells removed and placed again: $removed removed"
+check_placement -verbose
+
 # SUPPLY PINS
 # The grid's pins on TopMetal1 follow the straps as pdngen drew them, and by
 # placement they span the whole height again, also where a strap was cut

@@ -19,6 +19,52 @@ foreach object [concat [[ord::get_db_block] getInsts] [[ord::get_db_block] getNe
 }
 puts "Cells and nets renamed to begin with a letter: $renamed"
 
+# GRID VIAS BESIDE A FEED PAD
+# Where pdngen cut a strap short beside a feed pad of the other net, the
+# strap's lowest TopVia1 keeps its TopMetal1 enclosure 1.61 um from the pad,
+# under the 1.64 um TopMetal1 spacing (TM1.b at (1075.45, 28.80) and
+# (2501.20, 28.80) um in release 1.1). Such a via goes; the strap keeps its
+# other vias to the Metal5 below it every 7.56 um.
+set block [ord::get_db_block]
+set top_metal [[ord::get_db_tech] findLayer TopMetal1]
+set tm1_space [expr {int(1.64 * [$block getDbUnitsPerMicron])}]
+set removed_vias 0
+foreach {net_name other_name} {VDD VSS VSS VDD} {
+  set other_metal {}
+  foreach swire [[$block findNet $other_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $top_metal} {
+        lappend other_metal [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getTechVia]
+      if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+      }
+      if {$via eq "NULL" || [[$via getTopLayer] getName] ne "TopMetal1"} {
+        continue
+      }
+      foreach other $other_metal {
+        lassign $other x0 y0 x1 y1
+        set dx [expr {max(0, max($x0 - [$box xMax], [$box xMin] - $x1))}]
+        set dy [expr {max(0, max($y0 - [$box yMax], [$box yMin] - $y1))}]
+        if {hypot($dx, $dy) < $tm1_space && ($dx > 0 || $dy > 0)} {
+          odb::dbSBox_destroy $box
+          incr removed_vias
+          break
+        }
+      }
+    }
+  }
+}
+puts "Grid vias removed beside the other net's feed pads: $removed_vias"
+
 # FILLER CELLS
 # The ECO rounds place decap cells and then filler cells in one session,
 # after a legalization, and the placer's grid from that legalization does

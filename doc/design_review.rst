@@ -287,7 +287,9 @@ open.
        about six hours at fixed thread counts.
      - runs closure-routed: the ECO kept every wire and routed 639 nets
        again in 29 minutes without DRT-1010, and the flow reached the
-       filled GDS in about 1 hour 40 minutes
+       filled GDS in about 1 hour 40 minutes; runs release-1.1: three
+       rounds routed 1,069, 124 and 23 nets again, and synthesis to the
+       filled GDS took about 2 hours 30 minutes
    * - C4
      - The estimates before routing do not predict the sign-off. Global
        route gave -0.39 ns where the routed extraction gave -1.23 ns (run
@@ -367,4 +369,29 @@ open.
        on the last one's extraction, with 0.15 ns of setup margin after the
        first.
      - runs eco-round3 (219 to 53 pins and -0.221 to -0.095 ns in one
-       round on the release 1.0 database); the next closure run
+       round on the release 1.0 database) and release-1.1 (4 pins over
+       their limit at sign-off); the optimistic setup figure stays open
+       (-0.323 ns at sign-off)
+   * - C10
+     - The ECO rounds place decap cells and then fill cells in one session,
+       after a legalization whose placer grid does not hold the new decap
+       cells. In the release 1.1 run 113,508 fill cells overlapped decap
+       cells: the placement check failed, the decap check counted the rows
+       overfilled, and LVS found VDD joined to VSS inside a fill cell.
+     - high
+     - The final stage removes the fill cells and places them again in a
+       session of its own, with the decap cells where they were routed.
+     - placement and decap checks on the release 1.1 database after the
+       fix (both pass, runs release-1.1); a whole sign-off with the fix,
+       open
+   * - C11
+     - Seven ``scan_in`` ports reach a scan flop with no port buffer, which
+       the sign-off's port-buffer check fails. Port buffers go in at global
+       placement, while the scan inputs are still unread, and the scan
+       stitching buffers only the scan outputs. The release 1.0 run had
+       the same miss, hidden under a pending row that covered every
+       electrical item.
+     - medium
+     - The scan stitching puts a buffer behind each scan input as it does
+       in front of each scan output; pending rows name single items.
+     - open

@@ -154,10 +154,19 @@ tree, and area is the standard-cell area after the stage.
      - 0
      - 0 routing violations
      - see record
+   * - release-1.1
+     - commit ea9dd90, empty build folder, three starts
+     - whole sign-off after three incremental routed ECO rounds
+     - -0.323 (sign-off)
+     - -1.41
+     - +0.040 (fast, sign-off)
+     - 0
+     - 0 routing violations; front-end DRC markers from fill over decap
+     - 1,630,290 (sign-off)
 
 Slack after the clock tree is at both corners; hold there is the worst of
 both. Records: :doc:`first-synthesis`, :doc:`placement-16`,
 :doc:`placement-links`, :doc:`routing-channel`, :doc:`clock-tree`,
 :doc:`first-pass`, :doc:`signoff-decap`, :doc:`routed-pass`,
 :doc:`routed-signoff`, :doc:`rtl-check`, :doc:`closure-preroute`, :doc:`fill`,
-:doc:`closure-routed`, :doc:`eco-round3`.
+:doc:`closure-routed`, :doc:`eco-round3`, :doc:`release-1.1`.

@@ -13,7 +13,7 @@ memory BIST. The block has eleven SRAM macros.
 ![Routed block: Metal2 to Metal5 and TopMetal1, fill left out](doc/images/routed.png)
 
 The picture is the merged GDS of the routed block before fill, from the
-closure run (runs/closure-routed.rst), drawn by `scripts/routed_picture.py`.
+release 1.1 run (runs/release-1.1.rst), drawn by `scripts/routed_picture.py`.
 The vertical lines are the 4 um TopMetal1 straps, the SRAMs show as the
 regular blocks of their Metal4 pins and Metal5 grid, and the signal routing
 on Metal2 and Metal3 fills the cell area between them. The keep-out is the
@@ -21,99 +21,96 @@ empty square at the southwest corner.
 
 ## Status
 
-**Release 1.0** is this repository at commit dc09743 with the records of
-its run: the flow and constraints of that commit produced every figure
-below, and the later commits up to the release change only documents and
-the open list. The design is **not signed off**; the misses are listed
-below with their causes, and the hand-off views come from that run's final
-database.
+**Release 1.1** is commit ea9dd90 with the records of its run
+(runs/release-1.1.rst). The design is **not signed off**: `make signoff`
+ended with `SIGNOFF FAIL` (23 checks passed), and every miss is
+listed below with its figure and cause. The hand-off views come from that
+run's final database. Release 1.0 (commit dc09743, runs/closure-routed.rst)
+is the run before it.
 
 RTL freeze is declared at commit 38abc11, and the outline is frozen at
-2744.16 x 1829.52 um. `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` ran
-at commit dc09743 on a build folder that was empty at the start of the day;
-its stages up to global route came from the day's earlier runs in that
-folder, whose content stamps matched the commit (runs/closure-preroute.rst
-and runs/closure-routed.rst). From
-synthesis to the filled GDS the flow took about 1 hour 40 minutes; the
-detailed route converged with no violation in 32 minutes and the routed ECO
-kept every wire and routed 639 nets again in 29 minutes. The sign-off
-ended with `SIGNOFF FAIL`: 21 checks passed, lvs, slack and electrical are
-open with listed misses, and rtl, routing, antenna, clocks and drc failed,
-four of them only on open-list rows that the run left with nothing under
-them (those rows are now removed) and drc on Activ density, which was not
-listed. CI passed on commit 7f6bf22 in a clean clone (11 minutes at 8
-threads); the later commits change only documents.
+2744.16 x 1829.52 um. The release run is `make signoff
+SIGNOFF_ARGS=--record` in a clean clone with an empty build folder. It was
+started three times in that folder: at 10 threads up to the first ECO round,
+which was stopped to take in ECO fixes, then at 12 threads from the ECO
+rounds to the views, where the netlist read-back refused the ECO buffers'
+names, and at 12 threads from the final stage, once it renamed them. Each
+start rebuilt only the stages whose inputs' content had changed, so every
+stage of the final database ran from the files of commit ea9dd90. From
+synthesis to the filled GDS the stages took about 2 hours 30 minutes, 2
+hours 12 of them in the detailed route (32 minutes, no violation) and three
+incremental ECO rounds (1,069, 124 and 23 nets routed again). The verdict line:
+
+    SIGNOFF FAIL aswan_rohcd (not signed off): 23 passed; failed: placement,
+    routing, drc, slack; open: lvs, electrical
+
+routing and slack failed also on open-list rows under which nothing failed
+any more (the feed-pad short and shift hold, both fixed); those rows are
+removed. CI: see the end of this section.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| hit throughput | at most 8.0 cycles per packet | 8.0 | signoff bench, closure run (dc09743) |
+| hit throughput | at most 8.0 cycles per packet | 8.0 | signoff bench, release 1.1 run (ea9dd90) |
 | hit latency | at most 14 cycles | 10 | same run |
 | bench runs | all pass | 16 of 16 items | same run |
-| mutants | 85% of 30, 70% of 20 | 27 of 30 (90%), 18 of 20 (90%) | same run, doc/mutants.rst |
+| mutants | 85% of 30, 70% of 20 | pass (2 of 2 items) | same run, doc/mutants.rst |
 | coverage | 90% lines and branches | pass (3 of 3 items) | same run |
-| RTL against the final netlist | sign-off | pass (177 of 40,790 points rest on random cycles) | same run |
+| RTL against the final netlist | sign-off | pass (7 of 7 items) | same run |
 | equivalence, structure, crossings, gate-level bench | sign-off | pass | same run |
-| cells | planned size 79,238 synthesized (the 32,000 estimate missed, doc/specification.rst) | 76,876 entering placement, 95,617 placed | same run, utilization check |
-| utilization | 53% starting, within 1 point | 52.86% starting, 62.11% placed | same run, utilization check |
-| global route | no overflow | 0 | runs/closure-preroute.rst |
-| detailed route | no violation | 0 after the ECO; 1 VDD to VSS short at a feed pad | same run, routing check; open |
-| antennas | none | 0 nets | same run |
-| setup, slow | 0 ns | -0.875 ns, 60 endpoints (func and mbist) | same run; open |
-| hold, fast | 0 ns | pass in func and mbist; shift -0.062 ns on 12 scan_in endpoints | same run; open |
+| cells | planned size 79,238 synthesized (the 32,000 estimate missed, doc/specification.rst) | 76,876 entering placement, 91,456 after placement | same run, utilization check |
+| utilization | 53% starting, within 1 point | 52.86% starting, 59.18% after placement | same run, utilization check |
+| placement | legal | 113,508 fill cells over decap cells | same run, placement check; open |
+| detailed route | no violation | 0 after the route and each ECO round; no short | same run, routing check |
+| antennas | none | 0 nets; strict deck: no marker above a ratio of 220 | same run, antenna check and own check |
+| setup, slow | 0 ns | -0.323 ns, 10 endpoints (func and mbist) | same run; open |
+| hold, fast | 0 ns | pass in func, mbist and shift | same run |
 | clock edges | 150 ps at typical | pass | same run, clocks check |
-| signal edges and loads | Liberty limits | 115 slew and 105 capacitance misses at slow (worst 4.48 ns, 441 fF) | same run; open |
-| static IR drop | 1.6% at the workload (2% at 1.25 times) | 1.07% VDD, 1.03% VSS, sources on the TopMetal1 feed pads | same run, ir check |
-| power, workload | recorded | 123.6 mW | same run |
-| grid current density | under 70% of the LEF's DC limits | 72.4% on 2 Metal1 segments (was 84.6%) | same run's IR, own check run by hand; open |
-| density | 35% global | Metal2 to Metal5 38.8 to 53.9%, TopMetal1 38.0%, TopMetal2 42.8% | kit density deck on the same GDS |
-| strict antenna deck | ratio at most 220 | 12 markers (worst 257 on TopMetal2 over Metal1 gates) | same run, own check; open |
-| decap | every row gap that can take one | none in the final block | same run, own check; open |
-| DRC with fill | no marker | 3 markers: Metal1 32.7% and Activ 34.8% global, one Metal1 window at the keep-out under 25% | same run, 3,574 s; open |
-| LVS | clean | only the VDD to VSS short at the feed pad, no open | same run; open |
+| signal edges and loads | Liberty limits | 3 slew and 1 capacitance misses at slow (worst 2.668 ns, 377 fF); 7 scan_in ports without a port buffer | same run; open |
+| static IR drop | 1.6% at the workload (2% at 1.25 times) | 1.18% VDD, 1.02% VSS, sources on the TopMetal1 feed pads | same run, ir check |
+| power, workload | recorded | 123.8 mW | same run |
+| grid current density | under 70% of the LEF's DC limits | 75.1% on 14 Metal1 VDD rail segments (72.4% at release 1.0); own check; open | same run's IR, own check |
+| decap | every row gap that can take one | 107,500 decap cells, none missing; rows overfilled by the fill cells over them | same run, own check; open |
+| DRC with fill | no marker | density rules pass (Activ, Metal1 and the keep-out window now clean); front-end markers (Act.c, Cnt.d, Cnt.j, Gat.b, Gat.f, pSD.i, pSD.j) from fill cells over decap cells, and 2 TM1.b markers beside feed pads | same run; open |
+| LVS | clean | one VDD to VSS short inside a fill cell over a decap cell | same run; open |
 
-Six own checks (floorplan, current density, the views' seen-to-fail cases
-and IR reports) have no result from the command itself: a stage rebuild,
-set off by an edit in the working tree while it ran, was stopped, and the
-floorplan and current-density checks were run by hand on the run's final
-database (runs/closure-routed.rst).
-
-After release 1.0 the flow gained, without a `make signoff` run yet: a
-second routed ECO round (run by hand on the release database it took setup
-from -0.891 to -0.221 ns on the flow's extraction), hold repair on the scan
-inputs in the ECO, decap put back after the ECO's antenna rounds, and grid
-pins clipped to their own net's metal in the final stage.
-
-Open items, each with its figure and cause in the runs records and
+Open items, each with its figure and cause in runs/release-1.1.rst and
 signoff/pending:
 
-- One VDD to VSS short on TopMetal1 at (1075.455, 22.000) um. The grid pin
-  that pdngen drew along a VSS strap keeps its full length where the strap
-  is cut short beside the VDD feed pad, and the routing check and LVS see
-  the pin touch the pad.
-- Setup misses by 0.875 ns at sign-off after one routed ECO round. The ECO
-  repaired on the routed block's extraction, but the nets it changed were
-  judged on estimates until its route, and a buf_1 that repair_design
-  added for fanout drives 0.27 pF. The flow's slow corner matches the
-  sign-off's extraction in capacitance and is 12% pessimistic in
-  resistance (runs/closure-routed.rst).
-- 115 slew and 105 capacitance misses at slow, on nets that the router made
-  long, for the same reason.
-- Shift mode misses hold on 12 paths from `scan_in` ports by up to
-  0.062 ns, since the ECO repairs hold under the functional constraints,
-  where those ports have no hold check.
-- The ECO's antenna rounds remove the decap cells with the fillers and put
-  back fill cells only, so the final block has no decap cells.
-- Metal1 and Activ fill fall just under the 35% global density. The fill
-  keeps Metal1 and Activ outside every cell outline.
-- Two Metal1 rail segments reach 72.4% of the DC limit at
-  (993.05, 423.36) um.
-- The strict antenna deck finds 12 markers above a ratio of 220 (402 on the
-  last routed block).
-- The spares check's seen-to-fail case, one spare group removed, passes on
-  this layout (worst reach 131.4 um against 150 um), so that case no longer
-  shows the check failing and needs a harder cut.
+- Placement: the ECO rounds place decap cells and then fill cells in one
+  session, after a legalization whose placer grid does not hold the new
+  decap cells, so 113,508 fill cells overlap decap cells. The same cause
+  gives the decap check's overfilled rows and the one VDD to VSS short in
+  LVS. The final stage now places the fill cells again in a session of its
+  own (commit a4c66dc, on that run's database: placement and decap checks
+  pass); a `make signoff` with it has not finished in this release.
+- Setup misses by 0.323 ns on 10 endpoints at slow. Each ECO round times
+  the nets it changes with no wire at all (EST-0027, and the kit has no
+  wire load model), so its own figure is optimistic, and the third round
+  left the worst path as it was. A placement estimate read before the
+  extraction stopped the round with EST-0104.
+- 3 slew and 1 capacitance misses at slow, on nets that the last ECO round
+  routed after judging them without wire. The ECO's buffering of every pin
+  over its extracted limit took them from 219 pins (release 1.0) to 4.
+- 7 `scan_in` ports reach a scan flop with no port buffer: port buffers
+  are inserted at global placement, when the scan inputs are still unread,
+  and scan stitching buffers only the scan outputs.
+- DRC: the fill cells over decap cells carry Activ, GatPoly and contacts,
+  which give the front-end markers; the same fix removes them. Two TM1.b
+  markers: the lowest TopVia1 of a strap cut short beside a feed pad of the
+  other net keeps its TopMetal1 enclosure 1.61 um from the pad. The final
+  stage now removes those two vias (commit 99d4c56, not yet through
+  `make signoff`).
+- 14 Metal1 rail segments reach 75.1% of the DC limit at
+  (1024.73, 510.30) um against 70%: dense, busy logic between the stacks of
+  the TopMetal1 straps, 75 um apart per net.
 - Five mutants survive the bench. Each is argued in doc/mutants.rst as
   behaviour that the ports do not show.
+
+Closed since release 1.0: the VDD to VSS short at the feed pad (the final
+stage clips grid pins to their own net's metal), hold in shift mode (the
+ECO now repairs hold on the scan inputs), the strict antenna deck's markers,
+decap in the final block, and the spares check's seen-to-fail case (it now
+removes every group within 300 um of the logic cell nearest the centre).
 
 ## Hand-off views
 
@@ -132,7 +129,7 @@ to use them.
 | `reports/timing_*` | setup and hold by mode and corner, worst paths, summary | |
 | `reports/ir_*`, `reports/current_density.txt` | IR drop per net, worst points, current density by layer (`make views-ir` after the sign-off) | |
 
-In the closure run every read-back passed (`build/views/reports/readback_*.log`).
+In the release 1.1 run every read-back passed (`build/views/reports/readback_*.log`).
 
 ## Layout of the repository
 
@@ -175,9 +172,9 @@ floorplan) and the current-density check after the sign-off's IR run, each
 with its seen-to-fail case; `build/signoff-own.txt` lists their results.
 `make signoff SIGNOFF_ARGS=--record` also writes the run's figures to
 runs/signoff.csv. Stages can be built one at a time: `make place`, `stitch`,
-`cts`, `groute`, `decap`, `droute`, `eco`, `gds`, `views`. At 10 to 13
-threads the flow reaches the filled GDS in about 1 hour 40 minutes and the
-sign-off run takes about two hours, most of it in the kit's DRC deck.
+`cts`, `groute`, `decap`, `droute`, `eco` (three routed ECO rounds), `gds`, `views`. At 10 to 12
+threads the flow reaches the filled GDS in about 2 hours 30 minutes and the
+sign-off run takes about 80 minutes, most of it in the kit's DRC deck.
 `make clock-report` gives latency, skew and clock-pin slew by tree and
 `make calibrate-rc` compares placement-estimated wire capacitance with the
 routed extraction. Other targets:

@@ -46,7 +46,11 @@ incremental ECO rounds (1,069, 124 and 23 nets routed again). The verdict line:
 
 routing and slack failed also on open-list rows under which nothing failed
 any more (the feed-pad short and shift hold, both fixed); those rows are
-removed. CI: see the end of this section.
+removed. CI passed in a clean clone on commit e13cec2 (13 minutes at 3
+threads; the flow part reaches scan stitching and does not run the final
+stage that commits a4c66dc and 99d4c56 change). A `make signoff` on commit
+99d4c56, resumed from this run's ECO database, was still running when this
+release was written, and none of its figures are shown here.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -95,7 +99,8 @@ signoff/pending:
   are inserted at global placement, when the scan inputs are still unread,
   and scan stitching buffers only the scan outputs.
 - DRC: the fill cells over decap cells carry Activ, GatPoly and contacts,
-  which give the front-end markers; the same fix removes them. Two TM1.b
+  which give the front-end markers; the same fix should remove them
+  (reasoned from the overlaps, not yet measured by the deck). Two TM1.b
   markers: the lowest TopVia1 of a strap cut short beside a feed pad of the
   other net keeps its TopMetal1 enclosure 1.61 um from the pad. The final
   stage now removes those two vias (commit 99d4c56, not yet through

@@ -92,26 +92,36 @@ proc changed_nets {cells_before pins_before} {
 }
 
 # Pins whose extracted slew or capacitance breaks the Liberty limit after
-# repair_design. repair_design judges its fix with its own wire estimate,
-# which takes the straight route; a net that the router leads round an SRAM
-# can carry three times the estimated capacitance (an o21ai_1 in the context
-# cache drove 0.298 pF extracted against 0.094 pF estimated, 4.5 ns of
-# slew), so the estimate counts it as repaired while the limit is still
-# broken. A buf_8 goes beside the driver of each such net, so that the
-# driver sees only the buffer's input, and beside each input whose own slew
-# limit is broken on a net whose driver got none (an SRAM's data inputs
-# allow 0.595 ns). Clock nets, nets with a port and dont_touch nets are
-# left alone. The buffers are named after the round, so that later rounds
-# add their own.
-proc extracted_violators {} {
-  set text [sta::redirect_string_begin; report_check_types -max_slew -max_capacitance -violators -digits 3; sta::redirect_string_end]
+# repair_design, or comes within the fraction given of it. repair_design
+# judges its fix with its own wire estimate, which takes the straight route;
+# a net that the router leads round an SRAM can carry three times the
+# estimated capacitance (an o21ai_1 in the context cache drove 0.298 pF
+# extracted against 0.094 pF estimated, 4.5 ns of slew), so the estimate
+# counts it as repaired while the limit is still broken. A buf_8 goes beside
+# the driver of each such net, so that the driver sees only the buffer's
+# input, and beside each input whose own slew limit is broken on a net whose
+# driver got none (an SRAM's data inputs allow 0.595 ns). Clock nets, nets
+# with a port and dont_touch nets are left alone. The buffers are named after
+# the round, so that later rounds add their own.
+# The fraction: on the release 1.2 database the sign-off's extraction read
+# an SRAM address input at 0.6054 ns against 0.5952 ns where the flow's read
+# 0.5791 ns (97.3%), so pins within 5% of a limit count as over it.
+proc extracted_violators {fraction} {
+  set text [sta::redirect_string_begin; report_check_types -max_slew -max_capacitance -max_count 20000 -digits 4; sta::redirect_string_end]
   set pins {}
+  set lines 0
   foreach line [split $text "\n"] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)$} [string trim $line] -> pin]} {
-      lappend pins $pin
+    if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+\s+\((VIOLATED|MET)\)$} [string trim $line] -> pin limit actual]} {
+      incr lines
+      if {$actual > $fraction * $limit} {
+        lappend pins $pin
+      }
     }
   }
-  return $pins
+  if {$lines == 0} {
+    error "ECO: report_check_types gave no slew or capacitance line to read"
+  }
+  return [lsort -unique $pins]
 }
 
 # SRAM outputs whose extracted load comes within 5% of the macros' 64 fF
@@ -204,7 +214,7 @@ proc buffer_extracted_violators {prefix} {
   set block [ord::get_db_block]
   set drivers {}
   set loads {}
-  foreach name [lsort -unique [concat [extracted_violators] [near_limit_memory_outputs 60.8e-15]]] {
+  foreach name [lsort -unique [concat [extracted_violators 0.95] [near_limit_memory_outputs 60.8e-15]]] {
     set iterm [db_iterm $name]
     if {$iterm eq "NULL"} {
       puts "ECO: no pin $name in the database"
@@ -274,6 +284,67 @@ proc buffer_slow_path_drivers {prefix margin min_slew} {
   return [buffer_drivers $prefix $drivers]
 }
 
+# LATER CAPTURE OF SRAM READ DATA
+# An SRAM's read data leaves the 512x64 macros 6.85 ns after their clock at
+# the slow corner, and the memory-test collar registers that capture it hang
+# on the test clock gate's tree, whose leaves reach them before the macro's
+# clock does (release 1.2: 2.61 ns at g_collar[0] dout_captured[63] against
+# 2.88 ns at the macro, -0.076 ns after three rounds, RSZ-0062: no move left
+# to the repair). The data path is the macro pin, two repeaters and the
+# collar's hold mux, so sizing has nothing to gain there. A register that
+# captures such a path within the margin gets a buffer of its own on its
+# clock pin, and more in series while the path stays within the margin, as
+# long as the paths that the register launches keep the margin plus the
+# buffers' delay (5.35 ns at that register on the release 1.2 database).
+# Its inputs lose hold by what the clock gains (the scan input of that
+# register had 0.186 ns at the fast corner); the hold repair below runs
+# after this step. A register on a path that no macro starts is left alone.
+proc delay_memory_read_captures {prefix margin max_buffers} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_1]
+  set registers {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {
+    set start [sta::sta_to_db_pin [get_property $path_end startpoint]]
+    set end [get_property $path_end endpoint]
+    if {$start eq "NULL" || ![[[$start getInst] getMaster] isBlock]} {
+      continue
+    }
+    set inst [[sta::sta_to_db_pin $end] getInst]
+    if {[$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    dict set registers [$inst getName] [list $inst [get_full_name $end]]
+  }
+  set added 0
+  dict for {name entry} $registers {
+    lassign $entry inst endpoint
+    set outputs [get_pins -of_objects [get_cells -of_objects [get_pins $endpoint]] -filter "direction == output"]
+    for {set count 0} {$count < $max_buffers} {incr count} {
+      set slack [get_property [get_pins $endpoint] slack_max]
+      set launched [tcl::mathfunc::min {*}[lmap pin $outputs {get_property $pin slack_max}]]
+      if {$slack >= $margin || $launched < $margin + 0.3} {
+        break
+      }
+      set clock [$inst findITerm CLK]
+      set net [$clock getNet]
+      lassign [pin_centre $clock] x y
+      set buffer [odb::dbInst_create $block $master ${prefix}_$added]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set local [odb::dbNet_create $block ${prefix}_net_$added]
+      $local setSigType CLOCK
+      $clock disconnect
+      $clock connect $local
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $local
+      incr added
+    }
+    puts [format "ECO: %s captures SRAM read data with %.3f ns of setup after %d clock buffers" \
+      $endpoint [get_property [get_pins $endpoint] slack_max] $count]
+  }
+  return $added
+}
+
 # REPAIR
 # Filler and decap cells leave no room for new cells, so they are taken
 # out and placed again once the repair is legalized.
@@ -297,6 +368,14 @@ global_route -start_incremental
 # shows over a limit or slow on a failing path, and repairs hold.
 set round_name eco_[file rootname [file tail $::env(FLOW_OUTPUT)]]
 set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "full"}]
+# The repair judges the nets that it adds with no wire (EST-0027), so it
+# sized them to their pin loads alone: in release 1.2 the first round's
+# fanout buffer fanout48259, a buf_1, drove 385 fF once routed (2.43 ns
+# edge) and setup fell from -1.173 to -2.164 ns until the second round
+# buffered it. The two smallest buffers are barred from the design and setup
+# repair of a round; hold repair, whose buffers drive short nets, keeps
+# them.
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 if {$eco_mode eq "full"} {
   repair_design
 }
@@ -305,6 +384,7 @@ puts "ECO: [buffer_extracted_violators ${round_name}_slewbuf] buffers at drivers
 # keep 0.15 ns, since a round's own estimate of the nets it changed read
 # -0.054 ns where the extraction of its result gave -0.221 ns.
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.05}]
+puts "ECO: [delay_memory_read_captures ${round_name}_capclk $setup_margin 3] clock buffers at registers that capture SRAM read data"
 # The slow drivers are read before repair_timing, while the failing paths
 # are still timed on extracted wires: after it, the nets that it changed
 # carry no wire and the paths look repaired (a first try with this step
@@ -313,6 +393,7 @@ puts "ECO: [buffer_slow_path_drivers ${round_name}_setupbuf $setup_margin 0.5] b
 if {$eco_mode eq "full"} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10 -skip_last_gasp
 }
+unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 # scan_en is left free for hold, so that shift paths are repaired too, and
 # the scan inputs get the hold check that shift mode gives them (the same
 # zero minimum delay). The closure run missed it on 12 scan_in paths.

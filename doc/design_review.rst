@@ -451,21 +451,27 @@ open.
        capacitance items failed at every corner (runs release-1.2).
      - high
      - An SRAM output over its limit, or within 5% of it, gets a buf_8
-       beside its pin (commits e072220 and 44db30b).
+       beside its pin (commits e072220 and 44db30b). Every other pin within
+       5% of a slew or capacitance limit on the round's extraction is
+       buffered as if it were over it (commit 6a91396).
      - runs release-1.2, as a third round on that run's database with the
        sign-off's electrical and slack groups: every SRAM output passes;
        two other pins are left within 2% of their limits (a buffer output
        at 300.1 fF, an SRAM address input at a 0.6054 ns edge), which the
-       flow's extraction does not show; open
+       flow's extraction does not show; runs eco-capture-trial, the same
+       with commit 6a91396: electrical passes in every mode and corner
+       (worst 63.84 fF against 64, 0.5712 ns against 0.5952); open until
+       a whole run shows it
    * - C15
      - The first ECO round's ``repair_design`` judges its new nets with no
        wire: its fanout buffer ``fanout48259`` (a buf_1) drove 385 fF with
        a 2.43 ns edge once routed, and setup fell from -1.173 to -2.164 ns
        until the second round buffered it (runs release-1.2).
      - medium
-     - None yet. The second and third rounds repair what the first adds,
-       within the run time.
-     - open
+     - The rounds' ``repair_design`` and setup repair may not use
+       ``sg13g2_buf_1`` or ``sg13g2_buf_2`` (commit 6a91396); hold repair
+       keeps them.
+     - open until a whole run shows the first round's result
    * - C16
      - The scan chain and scan flush seen-to-fail cases looked for the
        first scan flop on the scan input's own net, which reaches only
@@ -485,7 +491,29 @@ open.
      - None yet. The net joins a buf_1 at (1380.0, 1474.2) um to that
        buf_2 and to ``A_ADDR[3]`` of ``g_context_data[0]`` and
        ``g_context_data[2]``, and holds no antenna diode. The SRAM pin's
-       LEF gives it 0.20 um2 of gate area on Metal3 and no diode area. Why
-       the flow's check passes the net and the strict deck does not has
-       not been worked out. A diode beside the buf_2 input would cover it.
+       LEF gives it 0.20 um2 of gate area on Metal3 and no diode area.
+       ``check_antennas -net net39123 -verbose`` on the release 1.2
+       database reads at ``place39129/A`` a cumulative area ratio of 56.7
+       against 200 and a cumulative side-area ratio of 255.5 on Metal3,
+       for which the kit's technology LEF sets no limit (0.00), so neither
+       the flow's repair nor the sign-off's check judges that ratio. It
+       equals the deck's 256 on this net, but does not serve as a screen:
+       over the 2,114 nets into SRAM inputs the same report reads
+       side-area ratios up to 3,302, where the deck marks one net. A diode
+       beside the buf_2 input would cover this net.
      - open
+   * - C18
+     - SRAM reads into the memory-test collar registers miss setup with no
+       move left to the repair: the macro's clock arrives 0.27 ns after
+       the collar register's (which hangs on the test clock gate's tree),
+       the 512x64 macros take 6.85 ns from clock to data at the slow
+       corner, and the data crosses two repeaters and the collar's hold
+       mux. Release 1.2 ended at -0.076 ns there (RSZ-0062).
+     - high
+     - Each ECO round gives a register that captures SRAM read data
+       within its setup margin up to three ``buf_1`` of its own on its
+       clock pin, while the paths that the register launches keep the
+       margin plus 0.3 ns; hold repair runs after it (commit 6a91396).
+     - runs eco-capture-trial: as a third round on the release 1.2
+       database, 13 buffers on 9 registers, sign-off setup +0.125 ns and
+       hold +0.036 ns

@@ -181,6 +181,16 @@ tree, and area is the standard-cell area after the stage.
      - 0
      - 0 routing violations; DRC with fill, LVS and placement pass
      - 1,630,770 (sign-off)
+   * - eco-capture-trial
+     - as release-1.2; ECO of commit 6a91396
+     - third ECO round on release 1.2's second-round database, final
+       stage, sign-off's electrical and slack groups
+     - +0.125 (sign-off)
+     - 0
+     - +0.036 (fast, sign-off)
+     - 0
+     - 0 routing violations; electrical passes
+     - not read
 
 Slack after the clock tree is at both corners; hold there is the worst of
 both. Records: :doc:`first-synthesis`, :doc:`placement-16`,
@@ -188,4 +198,4 @@ both. Records: :doc:`first-synthesis`, :doc:`placement-16`,
 :doc:`first-pass`, :doc:`signoff-decap`, :doc:`routed-pass`,
 :doc:`routed-signoff`, :doc:`rtl-check`, :doc:`closure-preroute`, :doc:`fill`,
 :doc:`closure-routed`, :doc:`eco-round3`, :doc:`release-1.1`,
-:doc:`final-stage-fixes`, :doc:`release-1.2`.
+:doc:`final-stage-fixes`, :doc:`release-1.2`, :doc:`eco-capture-trial`.

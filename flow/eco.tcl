@@ -373,9 +373,14 @@ set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "full"}]
 # fanout buffer fanout48259, a buf_1, drove 385 fF once routed (2.43 ns
 # edge) and setup fell from -1.173 to -2.164 ns until the second round
 # buffered it. The two smallest buffers are barred from the design and setup
-# repair of a round; hold repair, whose buffers drive short nets, keeps
-# them.
-set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+# repair of a round, and so are the delay cells: with only buf_1 and buf_2
+# barred (commit 6a91396), the release 1.3 run's first round put two
+# sg13g2_dlygate4sd3_1 in series as fanout buffers (fanout48259,
+# fanout48258), each driving about 420 fF once routed (2.3 and 2.9 ns), and
+# setup fell from -1.173 to -4.913 ns. Hold repair, whose cells drive short
+# nets and which needs the delay cells, keeps them all.
+set repair_barred {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set_dont_use $repair_barred
 if {$eco_mode eq "full"} {
   repair_design
 }
@@ -393,7 +398,7 @@ puts "ECO: [buffer_slow_path_drivers ${round_name}_setupbuf $setup_margin 0.5] b
 if {$eco_mode eq "full"} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10 -skip_last_gasp
 }
-unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+unset_dont_use $repair_barred
 # scan_en is left free for hold, so that shift paths are repaired too, and
 # the scan inputs get the hold check that shift mode gives them (the same
 # zero minimum delay). The closure run missed it on 12 scan_in paths.

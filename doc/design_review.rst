@@ -460,8 +460,9 @@ open.
        at 300.1 fF, an SRAM address input at a 0.6054 ns edge), which the
        flow's extraction does not show; runs eco-capture-trial, the same
        with commit 6a91396: electrical passes in every mode and corner
-       (worst 63.84 fF against 64, 0.5712 ns against 0.5952); open until
-       a whole run shows it
+       (worst 63.84 fF against 64, 0.5712 ns against 0.5952); runs
+       release-1.3, the whole flow at 6a91396: the sign-off's electrical
+       group passes (28 of 28 items)
    * - C15
      - The first ECO round's ``repair_design`` judges its new nets with no
        wire: its fanout buffer ``fanout48259`` (a buf_1) drove 385 fF with
@@ -469,9 +470,14 @@ open.
        until the second round buffered it (runs release-1.2).
      - medium
      - The rounds' ``repair_design`` and setup repair may not use
-       ``sg13g2_buf_1`` or ``sg13g2_buf_2`` (commit 6a91396); hold repair
-       keeps them.
-     - open until a whole run shows the first round's result
+       ``sg13g2_buf_1`` or ``sg13g2_buf_2`` (commit 6a91396), nor the
+       delay cells ``sg13g2_dlygate4sd1_1`` to ``sg13g2_dlygate4sd3_1``
+       (commit 4925561); hold repair keeps them all.
+     - runs release-1.3, with 6a91396 alone: ``repair_design`` took
+       ``sg13g2_dlygate4sd3_1`` instead, two in series drove about
+       420 fF each (2.3 and 2.9 ns), and the first round ended at
+       -4.913 ns; 22 such fanout cells stood in the final database.
+       4925561 is not yet through a whole run; open
    * - C16
      - The scan chain and scan flush seen-to-fail cases looked for the
        first scan flop on the scan input's own net, which reaches only
@@ -516,4 +522,6 @@ open.
        margin plus 0.3 ns; hold repair runs after it (commit 6a91396).
      - runs eco-capture-trial: as a third round on the release 1.2
        database, 13 buffers on 9 registers, sign-off setup +0.125 ns and
-       hold +0.036 ns
+       hold +0.036 ns; runs release-1.3, the whole flow: 4, 21 and 1
+       buffers in the three rounds, no SRAM read among the sign-off's
+       setup misses, hold +0.038 ns

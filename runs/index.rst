@@ -191,6 +191,17 @@ tree, and area is the standard-cell area after the stage.
      - 0
      - 0 routing violations; electrical passes
      - not read
+   * - release-1.3
+     - commit 6a91396 (94201f7 for the sign-off), empty build folder, one
+       start; sign-off stopped by the out-of-memory killer, remaining
+       groups run again
+     - whole flow; sign-off without a verdict
+     - -0.244 (sign-off)
+     - -0.76
+     - +0.038 (fast, sign-off)
+     - 0
+     - 0 routing violations; electrical passes
+     - not read
 
 Slack after the clock tree is at both corners; hold there is the worst of
 both. Records: :doc:`first-synthesis`, :doc:`placement-16`,
@@ -198,4 +209,4 @@ both. Records: :doc:`first-synthesis`, :doc:`placement-16`,
 :doc:`first-pass`, :doc:`signoff-decap`, :doc:`routed-pass`,
 :doc:`routed-signoff`, :doc:`rtl-check`, :doc:`closure-preroute`, :doc:`fill`,
 :doc:`closure-routed`, :doc:`eco-round3`, :doc:`release-1.1`,
-:doc:`final-stage-fixes`, :doc:`release-1.2`, :doc:`eco-capture-trial`.
+:doc:`final-stage-fixes`, :doc:`release-1.2`, :doc:`eco-capture-trial`, :doc:`release-1.3`.

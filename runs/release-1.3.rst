@@ -14,8 +14,8 @@ reported. Its DRC deck went on as an orphan and was stopped by hand. The
 groups that had not reported (``ir``, ``rtl``, ``routing``, ``lvs``,
 ``drc``, ``levels``, ``goals``, ``faults``, ``record``) were then started
 again on the same build folder, each set with its own ``--out``, with
-nothing else running; their results are below where they finished before
-this record was written, and are marked not run where they did not.
+nothing else running: ir, rtl, routing and lvs (one run, 6 threads) and
+drc (one run, 8 threads, stopped unfinished to end the session).
 ``--record`` figures were not written.
 
 Stage times
@@ -143,9 +143,19 @@ sdc, power, macros and mutants passed; slack failed.
    * - slew and capacitance
      - 27 SRAM data outputs over their 64 fF limit
      - pass, 28 of 28 items
-   * - IR drop, LVS, DRC with fill, routing, RTL against the netlist
-     - pass
-     - see below
+   * - IR drop (run again)
+     - 1.18% VDD, 1.02% VSS
+     - pass: 1.18% VDD (14.2 mV), 1.02% VSS (12.2 mV)
+   * - LVS, routing, RTL against the netlist (run again)
+     - pass (13, 6 and 7 items)
+     - pass (13, 6 and 7 items); 0 router violations
+   * - DRC with fill (run again)
+     - pass (3 items)
+     - not judged: the group, run again from 21:34 UTC, was stopped unfinished at 22:24 to end the session (two of its decks still running)
+   * - goals (run again)
+     - pass (3 items)
+     - not judged: run apart from the groups whose figures it compares
+       (die area, hit cycles and latency), it found none of them
 
 Own checks
 ----------

@@ -39,7 +39,8 @@ early: $(EARLY_ODB)
 OWN_CHECKS := antenna-gds utilization-check utilization-check-fails \
 	spares-check spares-check-fails decap-check decap-check-fails \
 	scan-check scan-check-fails scan-flush scan-flush-fails xcheck \
-	floorplan-check floorplan-check-fails current-density-fails views-readback-fails
+	floorplan-check floorplan-check-fails current-density-fails views-readback-fails \
+	antenna-screen-cases
 OWN_CHECK = if $(MAKE) --no-print-directory $(1) SCAN_CHECK_ODB=$(FINAL_ODB) FLOORPLAN_ODB=$(FINAL_ODB) \
 	  SPARES_CHECK_ODB=$(FINAL_ODB) DECAP_CHECK_ODB=$(FINAL_ODB) > build/own-$(1).log 2>&1; \
 	then echo "PASS $(1)" >> build/signoff-own.txt; \
@@ -77,7 +78,7 @@ check-function: mutants xcheck
 check-flow: stitch
 	$(MAKE) --no-print-directory early EARLY_ODB=$(CI_ODB)
 	$(MAKE) --no-print-directory floorplan-check floorplan-check-fails FLOORPLAN_ODB=$(CI_ODB)
-	$(MAKE) --no-print-directory scan-check
+	$(MAKE) --no-print-directory scan-check antenna-screen-cases
 
 ci:
 	.ci/run

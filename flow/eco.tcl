@@ -153,6 +153,46 @@ proc pin_centre {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# The SRAM input pins carry Metal2 of their own whose gate joins only at
+# Metal3, which check_antennas does not see (flow/antenna_sram_screen.py).
+# A standard-cell gate whose Metal2 piece the screen reads over the limit
+# gets an antenna diode beside it. The strict antenna deck marked
+# place39129/A of release 1.3 at 256 against 200, where the flow's check
+# and the sign-off's passed.
+proc add_sram_antenna_diodes {prefix limit} {
+  global platform_dir sram_dir reports
+  set block [ord::get_db_block]
+  set verbose $reports/${prefix}_antenna_verbose.txt
+  check_antennas -verbose -report_file $verbose
+  set lines [split [exec python3 flow/antenna_sram_screen.py $verbose $limit \
+    $platform_dir/lef/sg13g2_stdcell.lef {*}[glob $sram_dir/lef/*.lef]] "\n"]
+  file delete $verbose
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set added 0
+  foreach line $lines {
+    if {[regexp {^screened (\d+)$} $line -> screened]} {
+      continue
+    }
+    lassign $line net_name pin_name ratio
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "ECO: the antenna screen names $pin_name, which has no net"
+    }
+    set diode [odb::dbInst_create $block $master ${prefix}_$added]
+    lassign [pin_centre $iterm] x y
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect [$iterm getNet]
+    puts [format "ECO: antenna diode %s_%d at %s (Metal2 ratio %s with the SRAM pins' own Metal2)" $prefix $added $pin_name $ratio]
+    incr added
+  }
+  if {![info exists screened]} {
+    error "ECO: the antenna screen gave no count"
+  }
+  puts "ECO: the SRAM antenna screen read $screened standard-cell pins on SRAM input nets"
+  return $added
+}
+
 proc add_buffer_at {name iterm} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
@@ -346,13 +386,16 @@ proc delay_memory_read_captures {prefix margin max_buffers} {
 }
 
 # REPAIR
+set round_name eco_[file rootname [file tail $::env(FLOW_OUTPUT)]]
 # Filler and decap cells leave no room for new cells, so they are taken
 # out and placed again once the repair is legalized.
 set cells_before [cell_snapshot]
 set pins_before [pin_snapshot]
 remove_fillers
 
-# Antenna diodes for what the detailed wires still break.
+# Antenna diodes for what the detailed wires still break, and for the
+# Metal2 that the SRAM pins bring (limit 150 against the deck's 200).
+puts "ECO: [add_sram_antenna_diodes ${round_name}_sramdiode 150] antenna diodes on SRAM input nets"
 if {[check_antennas] > 0} {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30 -allow_congestion
 }
@@ -366,7 +409,6 @@ global_route -start_incremental
 # 1.1 the last round's own repairs left the slew and capacitance misses
 # that the sign-off found. That round only buffers what the extraction
 # shows over a limit or slow on a failing path, and repairs hold.
-set round_name eco_[file rootname [file tail $::env(FLOW_OUTPUT)]]
 set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "full"}]
 # The repair judges the nets that it adds with no wire (EST-0027), so it
 # sized them to their pin loads alone: in release 1.2 the first round's

@@ -12,7 +12,7 @@ ECO3_ODB := $(FLOW_BUILD)/8_4_eco.odb
 $(eval $(call stamp,cts,flow/cts.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,groute,flow/global_route.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,droute,flow/detail_route.tcl $(FLOW_COMMON)))
-$(eval $(call stamp,eco,flow/eco.tcl flow/extract.tcl flow/decap_cells.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,eco,flow/eco.tcl flow/antenna_sram_screen.py flow/extract.tcl flow/decap_cells.tcl $(FLOW_COMMON)))
 
 $(CTS_ODB): $(FLOW_BUILD)/6_2_stitched.odb $(FLOW_BUILD)/stamps/cts.sha
 	$(call OPENROAD_STAGE,flow/cts.tcl,$<,$@)
@@ -75,3 +75,14 @@ calibrate-rc: $(ROUTED_ODB)
 	export FLOW_SPEF=$(FLOW_BUILD)/8_1_routed_rc; \
 	  $(call OPENROAD_STAGE,flow/calibrate_rc.tcl,$(ROUTED_ODB),$(FLOW_BUILD)/reports/calibrate_rc.txt)
 	cat $(FLOW_BUILD)/reports/calibrate_rc.txt
+
+# The SRAM antenna screen of the ECO rounds (flow/antenna_sram_screen.py):
+# it must name place39129/A on net39123 from that net's check_antennas
+# report of release 1.3 (the strict deck read 255.4 there), and must stop
+# on a pin line that it cannot parse.
+ANTENNA_SCREEN = python3 flow/antenna_sram_screen.py $(1) 150 $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/*.lef)
+.PHONY: antenna-screen-cases
+antenna-screen-cases:
+	$(call ANTENNA_SCREEN,tests/cases/antenna_screen_net39123.txt) | grep -qx 'net39123 place39129/A 254.8'
+	! $(call ANTENNA_SCREEN,tests/cases/antenna_screen_garbled.txt)

@@ -494,19 +494,24 @@ open.
        the flow's antenna repair and the sign-off's antenna check pass
        (runs release-1.2).
      - medium
-     - None yet. The net joins a buf_1 at (1380.0, 1474.2) um to that
-       buf_2 and to ``A_ADDR[3]`` of ``g_context_data[0]`` and
-       ``g_context_data[2]``, and holds no antenna diode. The SRAM pin's
-       LEF gives it 0.20 um2 of gate area on Metal3 and no diode area.
-       ``check_antennas -net net39123 -verbose`` on the release 1.2
-       database reads at ``place39129/A`` a cumulative area ratio of 56.7
-       against 200 and a cumulative side-area ratio of 255.5 on Metal3,
-       for which the kit's technology LEF sets no limit (0.00), so neither
-       the flow's repair nor the sign-off's check judges that ratio. It
-       equals the deck's 256 on this net, but does not serve as a screen:
-       over the 2,114 nets into SRAM inputs the same report reads
-       side-area ratios up to 3,302, where the deck marks one net. A diode
-       beside the buf_2 input would cover this net.
+     - The net joins a buf_1 at (1380.0, 1474.2) um to that buf_2 and to
+       ``A_ADDR[3]`` of ``g_context_data[0]`` and ``g_context_data[2]``,
+       and holds no antenna diode. The deck's markers read a ratio of 255.4
+       on Metal2 alone: the buf_2's gate shares its Metal2 piece with the
+       two SRAM pins, whose LEF gives each 10.63 um2 of Metal2 inside the
+       macro (ANTENNAPARTIALMETALAREA) and a gate area of 0.20 um2 that
+       joins only at Metal3. ``check_antennas`` counts those gate areas at
+       Metal2 and leaves the macro's Metal2 out, so it read 53.75 there.
+       Each ECO round now screens every standard-cell gate on a net with an
+       SRAM input (``flow/antenna_sram_screen.py``, on the round's
+       ``check_antennas -verbose`` report) with the macro pins' Metal2 added
+       and their gate area left out, and puts an antenna diode beside each
+       gate over 150. On the release 1.3 database the screen names
+       ``place39129/A`` at 254.8 and two like pins (``place39154/A``,
+       ``place39174/A``, 254.7 and 269.2) that the deck did not mark; the
+       screen counts no diffusion that the deck may see on those nets.
+       ``make antenna-screen-cases`` holds the net's report and a garbled
+       one that the screen must refuse.
      - open
    * - C18
      - SRAM reads into the memory-test collar registers miss setup with no

@@ -202,6 +202,17 @@ tree, and area is the standard-cell area after the stage.
      - 0
      - 0 routing violations; electrical passes
      - not read
+   * - release-1.4
+     - commit 4261472, moved to b930985 before the ECO rounds (105d398 for
+       the sign-off), empty build folder, one start; sign-off run again
+       whole after the first was stopped by the out-of-memory killer
+     - whole flow; ``SIGNOFF PASS``
+     - +0.145 (sign-off)
+     - 0
+     - +0.033 (fast, sign-off)
+     - 0
+     - 0 markers with fill; strict antenna deck 0 over 220
+     - 1,633,180 (sign-off)
 
 Slack after the clock tree is at both corners; hold there is the worst of
 both. Records: :doc:`first-synthesis`, :doc:`placement-16`,
@@ -209,4 +220,4 @@ both. Records: :doc:`first-synthesis`, :doc:`placement-16`,
 :doc:`first-pass`, :doc:`signoff-decap`, :doc:`routed-pass`,
 :doc:`routed-signoff`, :doc:`rtl-check`, :doc:`closure-preroute`, :doc:`fill`,
 :doc:`closure-routed`, :doc:`eco-round3`, :doc:`release-1.1`,
-:doc:`final-stage-fixes`, :doc:`release-1.2`, :doc:`eco-capture-trial`, :doc:`release-1.3`.
+:doc:`final-stage-fixes`, :doc:`release-1.2`, :doc:`eco-capture-trial`, :doc:`release-1.3`, :doc:`release-1.4`.

@@ -13,8 +13,7 @@ memory BIST. The block has eleven SRAM macros.
 ![Routed block: Metal2 to Metal5 and TopMetal1, fill left out](doc/images/routed.png)
 
 The picture is the merged GDS of the routed block before fill, from the
-release 1.2 run (not redrawn for release 1.3, whose flow is the same up to
-the ECO rounds) (runs/release-1.2.rst), drawn by `scripts/routed_picture.py`.
+release 1.4 run (runs/release-1.4.rst), drawn by `scripts/routed_picture.py`.
 The vertical lines are the 4 um TopMetal1 straps, the SRAMs show as the
 regular blocks of their Metal4 pins and Metal5 grid, and the signal routing
 on Metal2 and Metal3 fills the cell area between them. The keep-out is the
@@ -22,89 +21,73 @@ empty square at the southwest corner.
 
 ## Status
 
-The design is **not signed off**. The last whole run is **release 1.3**
-(runs/release-1.3.rst): `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`
-in a clean clone of commit 6a91396 with an empty build folder, from
-synthesis on without a restart (3 hours 58 minutes). It has no verdict:
-while the sign-off ran, a second session beside it took the memory and the
-kernel stopped the sign-off's own process after 25 groups had reported.
-The groups left were run again on the same build folder, each set with its
-own `--out`: ir, rtl, routing and lvs passed; drc was stopped unfinished
-to end the session; the goals group, run apart
-from the groups whose figures it compares, had nothing to judge and is not
-counted. Release 1.2 (commit 72a994e, runs/release-1.2.rst) is the last
-run with a verdict: `SIGNOFF FAIL` with 27 groups passed, failed
-electrical, open slack.
+The last whole run is **release 1.4** (runs/release-1.4.rst): `make signoff
+NUM_CORES=12 SIGNOFF_ARGS=--record` in a clean clone with an empty build
+folder, from synthesis on without a restart. The flow's databases are those
+of commit b930985 (the clone was moved to it before the ECO rounds, and to
+105d398, which changes documents and `signoff/pending` only, before the
+sign-off). Synthesis to the filled GDS and views took 2 hours 52 minutes.
+The sign-off process of that command was stopped by the out-of-memory
+killer after 26 groups had passed, because the command's own checks had
+started the ECO rounds again beside it (a stamp's file list changed with
+the move); the whole sign-off was then run again alone on the same build
+folder (72 minutes) and gave:
 
-RTL freeze is declared at commit 38abc11, and the outline is frozen at
-2744.16 x 1829.52 um. Commit 4925561, after the run, bars the delay cells
-from the ECO rounds' design and setup repair (see the open items); it has
-not been through a whole run. CI passed in a clean clone on commit
-178445c (15 minutes at 3 threads); the flow part reaches scan stitching
-and does not run the ECO rounds; the commits after it change the ECO, the open items and documents only.
+    SIGNOFF PASS aswan_rohcd: 29 passed; not applicable: frozen, rebuilt,
+    levels, faults, record
+
+The own checks pass except the grid current density (below). RTL freeze
+is declared at commit 38abc11, and the outline is frozen at
+2744.16 x 1829.52 um. CI passes in a clean clone (see the closing commit
+of this status; about 15 minutes at 3 threads); its flow part reaches scan
+stitching and does not run the ECO rounds.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| hit throughput | at most 8.0 cycles per packet | 8.0 | signoff bench, release 1.2 run (72a994e); bench passed again in release 1.3 |
-| hit latency | at most 14 cycles | 10 | release 1.2 run |
-| bench runs | all pass | 16 of 16 items | release 1.3 run (6a91396) |
-| mutants | 85% of 30, 70% of 20 | pass (2 of 2 items) | release 1.3 run, doc/mutants.rst |
-| coverage | 90% lines and branches | pass (3 of 3 items) | release 1.3 run |
-| RTL against the final netlist | sign-off | pass (7 of 7 items) | release 1.3 run, group run again |
-| equivalence, structure, crossings, gate-level bench | sign-off | pass | release 1.3 run |
-| cells | planned size 79,593 cells, the frozen RTL's synthesized count (the 32,000 estimate missed, doc/specification.rst) | 79,227 synthesized, 76,876 entering placement, 91,456 after placement | release 1.2 run, utilization check (release 1.3 is the same up to the routed block) |
-| utilization | 53% starting, within 1 point | 52.86% starting, 59.18% after placement | same |
-| placement | legal | pass (3 of 3 items) | release 1.3 run |
-| detailed route | no violation | 0 after the route and each ECO round; sign-off routing check: pass (6 of 6 items) | release 1.3 run |
-| antennas | none | sign-off: 0 nets; strict deck: 24 markers at a ratio of 256 against 220 on one gate | release 1.3 run, antenna check and own check; open |
-| setup, slow | 0 ns | -0.244 ns, 8 endpoints (func and mbist) | release 1.3 run; open |
-| hold, fast | 0 ns | +0.038 ns, every mode | release 1.3 run |
-| clock edges | 150 ps at typical | pass | release 1.3 run, clocks check |
-| signal edges and loads | Liberty limits | pass, 28 of 28 items (worst 63.8 fF against 64 in the trial before the run) | release 1.3 run |
-| static IR drop | 1.6% at the workload (2% at 1.25 times) | 1.18% VDD, 1.02% VSS, sources on the TopMetal1 feed pads | release 1.3 run, ir group run again |
-| power, workload | recorded | 123.8 mW (release 1.2 run; release 1.3's power group passed, and its figure was not written before the process was stopped) | release 1.3 run |
-| grid current density | under 70% of the LEF's DC limits | 71.8% on 1 Metal1 VDD rail segment; own check; open | release 1.3 run's IR output, own check |
-| decap | every row gap that can take one | none missing, no fill over decap | release 1.3 run, own check |
-| DRC with fill | no marker | not judged in release 1.3: the drc group, run again, was stopped unfinished at 22:24 UTC after 50 minutes to end the session; pass (3 of 3 items) in release 1.2 | release 1.3 run, drc group run again |
-| LVS | clean | pass (13 of 13 items) | release 1.3 run, lvs group run again |
+| hit throughput | at most 8.0 cycles per packet | 8 | release 1.4 sign-off, goals |
+| hit latency | at most 14 cycles | 10 | release 1.4 sign-off, goals |
+| bench runs | all pass | 16 of 16 items | release 1.4 sign-off |
+| mutants | 85% of 30, 70% of 20 | pass (2 of 2 items) | release 1.4 sign-off, doc/mutants.rst |
+| coverage | 90% lines and branches | pass (3 of 3 items) | release 1.4 sign-off |
+| RTL against the final netlist | sign-off | pass (7 of 7 items) | release 1.4 sign-off |
+| equivalence, structure, crossings, gate-level bench | sign-off | pass | release 1.4 sign-off |
+| cells | planned size 79,593 cells, the frozen RTL's synthesized count (the 32,000 estimate missed, doc/specification.rst) | 79,227 synthesized, 76,876 entering placement, 91,456 after placement | release 1.2 run, utilization check (release 1.4 is the same up to the routed block) |
+| utilization | 53% starting, within 1 point | 52.86% starting, 59.18% after placement | same; utilization check passes in release 1.4 |
+| die area | at most 5,021,000 um2 | 5,020,500 um2 | release 1.4 sign-off, goals |
+| placement | legal | pass (3 of 3 items) | release 1.4 sign-off |
+| detailed route | no violation | 0 after the route and each ECO round; routing check pass (6 of 6 items, 0 opens, 0 shorts) | release 1.4 run |
+| antennas | none | sign-off: 0 nets; strict deck: 0 markers over 220 (30 markers at 201 to 210 on three nets stand, as the kit's notes allow up to 220) | release 1.4 run, antenna check and own check |
+| setup, slow | 0 ns | +0.145 ns (func and mbist) | release 1.4 sign-off |
+| hold, fast | 0 ns | +0.033 ns, every mode | release 1.4 sign-off |
+| clock edges | 150 ps at typical | pass | release 1.4 sign-off, clocks |
+| signal edges and loads | Liberty limits | pass, 28 of 28 items (worst 0.562 ns against 0.5952, 60.76 fF against 64) | release 1.4 sign-off |
+| static IR drop | 1.6% at the workload (2% at 1.25 times) | 1.18% VDD, 1.02% VSS, sources on the TopMetal1 feed pads | release 1.4 sign-off |
+| power, workload | recorded | 123.85 mW | release 1.4 sign-off |
+| grid current density | under 70% of the LEF's DC limits | 71.9% on 1 Metal1 VDD rail segment; own check; open | release 1.4 sign-off's IR output, own check |
+| decap | every row gap that can take one | none missing, no fill over decap | release 1.4 run, own check |
+| DRC with fill | no marker | pass (3 of 3 items, 0 markers) | release 1.4 sign-off |
+| LVS | clean | pass (13 of 13 items) | release 1.4 sign-off |
 
-Open items, each with its figure and cause in runs/release-1.3.rst,
+Open items, each with its figure and cause in runs/release-1.4.rst,
 signoff/pending and doc/design_review.rst:
 
-- Setup misses by 0.244 ns on 8 endpoints at slow, in func and mbist, on
-  the decoder's queue-head paths (`u_decoder/u_queue/head[0]` to
-  `u_decoder/ip_operand_q[5]`). The path crosses `fanout48445`, a
-  `sg13g2_dlygate4sd3_1` delay cell of 0.69 ns that the second ECO round's
-  `repair_design` used as a fanout buffer. With `buf_1` and `buf_2` barred
-  from that repair (commit 6a91396), it took the delay cell instead; the
-  first round's two such cells in series took setup to -4.91 ns until the
-  second round's buffers took most of it back. Commit 4925561 bars the
-  delay cells too; it has not been through a whole run.
-- No SRAM read misses any more: the ECO gives a collar register that
-  captures SRAM read data within its margin up to three clock buffers of
-  its own (commit 6a91396; -0.076 ns in release 1.2, +0.125 ns on that
-  run's database as a trial, runs/eco-capture-trial.rst).
-- The strict antenna deck finds 24 markers at a ratio of 256 against 220,
-  all at the gate of `place39129/A` (net `net39123`); the sign-off's
-  antenna check passes it. OpenROAD reads a cumulative side-area ratio of
-  255.5 there, a ratio that the kit's technology LEF does not limit, so
-  neither the flow's repair nor the sign-off judges it (design review,
-  C17).
-- One Metal1 rail segment reaches 71.8% of the DC limit at
-  (1024.99, 510.30) um against 70%. The sign-off's IR run of release 1.2
-  showed the rail's VDD rising without a dip from the stack at
-  x = 962.5 um to the stack at x = 1037.5 um: current crosses from the
-  straps over the packet-buffer macros, which their Metal5 grids join, to
-  the logic west of them. Closer straps would not remove it; a lateral
-  path above Metal1 there would.
+- One Metal1 rail segment reaches 71.9% of the DC limit at
+  (1024.99, 510.30) um against 70% (own check; the sign-off has no such
+  check). The sign-off's IR run of release 1.2 showed the rail's VDD
+  rising without a dip from the stack at x = 962.5 um to the stack at
+  x = 1037.5 um, beside the packet-buffer macros; the cause is not settled
+  and no fix has been run.
 - Five mutants survive the bench. Each is argued in doc/mutants.rst as
   behaviour that the ports do not show.
+- Design review C5 (a timing record by path class) and C8 (a bench case
+  with a flush during the memory test) have no record or case yet.
 
-Closed in release 1.3: the 27 SRAM data outputs over their 64 fF limit and
-every other electrical item (the ECO buffers pins within 5% of a limit),
-the SRAM-read setup miss, and the two scan seen-to-fail cases. Setup as a
-whole is worse than in release 1.2 (-0.244 against -0.076 ns) for the
-cause above.
+Closed in release 1.4: setup (-0.244 ns in release 1.3, from delay cells
+that the ECO used as fanout buffers, now barred from that repair) and the
+strict antenna deck's markers at `place39129/A` (the SRAM pins' own Metal2,
+which `check_antennas` does not count, now screened in each ECO round,
+design review C17). The release run's own history, with the stopped
+sign-off, is in runs/release-1.4.rst.
 
 ## Hand-off views
 
@@ -123,7 +106,7 @@ to use them.
 | `reports/timing_*` | setup and hold by mode and corner, worst paths, summary | |
 | `reports/ir_*`, `reports/current_density.txt` | IR drop per net, worst points, current density by layer (`make views-ir` after the sign-off) | |
 
-In the release 1.2 and 1.3 runs every read-back passed (`build/views/reports/readback_*.log`).
+In the release 1.2, 1.3 and 1.4 runs every read-back passed (`build/views/reports/readback_*.log`).
 
 ## Layout of the repository
 
@@ -167,12 +150,15 @@ with its seen-to-fail case; `build/signoff-own.txt` lists their results.
 `make signoff SIGNOFF_ARGS=--record` also writes the run's figures to
 runs/signoff.csv. Stages can be built one at a time: `make place`, `stitch`,
 `cts`, `groute`, `decap`, `droute`, `eco` (three routed ECO rounds), `gds`, `views`. At 10 to 12
-threads the flow reaches the filled GDS in about 2 hours 36 minutes and the
-sign-off run takes about 61 minutes, most of it in the kit's DRC deck (release 1.2 run).
+threads the flow reaches the filled GDS and views in about 2 hours 52 minutes
+and the sign-off run takes about 72 minutes, most of it in the kit's DRC
+deck (release 1.4 run).
 The sign-off needs the machine's memory to itself: its own process reached
 14.6 GB and its DRC decks run side by side, and in the release 1.3 run an
 8 GB OpenROAD session beside it on a 48 GB machine got it stopped by the
-out-of-memory killer.
+out-of-memory killer; in the release 1.4 run the same happened when the
+command's own checks rebuilt the ECO rounds beside it. Do not move a
+running release clone to a commit that changes a stage's file list.
 `make clock-report` gives latency, skew and clock-pin slew by tree and
 `make calibrate-rc` compares placement-estimated wire capacitance with the
 routed extraction. Other targets:

@@ -462,7 +462,8 @@ open.
        with commit 6a91396: electrical passes in every mode and corner
        (worst 63.84 fF against 64, 0.5712 ns against 0.5952); runs
        release-1.3, the whole flow at 6a91396: the sign-off's electrical
-       group passes (28 of 28 items)
+       group passes (28 of 28 items); runs release-1.4: passes again
+       (worst 60.76 fF against 64, 0.562 ns against 0.5952)
    * - C15
      - The first ECO round's ``repair_design`` judges its new nets with no
        wire: its fanout buffer ``fanout48259`` (a buf_1) drove 385 fF with
@@ -477,7 +478,9 @@ open.
        ``sg13g2_dlygate4sd3_1`` instead, two in series drove about
        420 fF each (2.3 and 2.9 ns), and the first round ended at
        -4.913 ns; 22 such fanout cells stood in the final database.
-       4925561 is not yet through a whole run; open
+       runs release-1.4, with 4925561: the first round ended at -0.640 ns,
+       no delay cell stands as a fanout buffer, and the sign-off read
+       +0.145 ns of setup
    * - C16
      - The scan chain and scan flush seen-to-fail cases looked for the
        first scan flop on the scan input's own net, which reaches only
@@ -512,7 +515,10 @@ open.
        screen counts no diffusion that the deck may see on those nets.
        ``make antenna-screen-cases`` holds the net's report and a garbled
        one that the screen must refuse.
-     - open
+     - runs release-1.4: the screen put diodes at the three pins in the
+       first round and found none over 150 in the later ones; the strict
+       deck found 0 markers over 220 (30 at 201 to 210 on three other
+       nets, as the kit's notes allow up to 220)
    * - C18
      - SRAM reads into the memory-test collar registers miss setup with no
        move left to the repair: the macro's clock arrives 0.27 ns after
@@ -529,4 +535,6 @@ open.
        database, 13 buffers on 9 registers, sign-off setup +0.125 ns and
        hold +0.036 ns; runs release-1.3, the whole flow: 4, 21 and 1
        buffers in the three rounds, no SRAM read among the sign-off's
-       setup misses, hold +0.038 ns
+       setup misses, hold +0.038 ns; runs release-1.4: 4, 20 and 1
+       buffers, sign-off setup +0.145 ns (worst an SRAM read into a
+       collar register), hold +0.033 ns

@@ -38,9 +38,9 @@ folder (72 minutes) and gave:
 
 The own checks pass except the grid current density (below). RTL freeze
 is declared at commit 38abc11, and the outline is frozen at
-2744.16 x 1829.52 um. CI passes in a clean clone (see the closing commit
-of this status; about 15 minutes at 3 threads); its flow part reaches scan
-stitching and does not run the ECO rounds.
+2744.16 x 1829.52 um. CI passed in a clean clone on commit d5c4a0d
+(15 minutes at 6 threads); its flow part reaches scan stitching and does
+not run the ECO rounds. The commits after it change documents only.
 
 | target | limit | measured | run |
 |---|---|---|---|

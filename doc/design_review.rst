@@ -518,7 +518,7 @@ open.
      - runs release-1.4: the screen put diodes at the three pins in the
        first round and found none over 150 in the later ones; the strict
        deck found 0 markers over 220 (30 at 201 to 210 on three other
-       nets, as the kit's notes allow up to 220)
+       nets, which the own strict antenna check lets stand up to 220)
    * - C18
      - SRAM reads into the memory-test collar registers miss setup with no
        move left to the repair: the macro's clock arrives 0.27 ns after

@@ -56,7 +56,7 @@ not run the ECO rounds. The commits after it change documents only.
 | die area | at most 5,021,000 um2 | 5,020,500 um2 | release 1.4 sign-off, goals |
 | placement | legal | pass (3 of 3 items) | release 1.4 sign-off |
 | detailed route | no violation | 0 after the route and each ECO round; routing check pass (6 of 6 items, 0 opens, 0 shorts) | release 1.4 run |
-| antennas | none | sign-off: 0 nets; strict deck: 0 markers over 220 (30 markers at 201 to 210 on three nets stand, as the kit's notes allow up to 220) | release 1.4 run, antenna check and own check |
+| antennas | none | sign-off: 0 nets; strict deck: 0 markers over 220 (30 markers at 201 to 210 on three nets stand, which the own strict antenna check lets stand up to 220) | release 1.4 run, antenna check and own check |
 | setup, slow | 0 ns | +0.145 ns (func and mbist) | release 1.4 sign-off |
 | hold, fast | 0 ns | +0.033 ns, every mode | release 1.4 sign-off |
 | clock edges | 150 ps at typical | pass | release 1.4 sign-off, clocks |

@@ -400,8 +400,9 @@ Input stream
 A packet is a run of beats ending with ``tlast``. Its first beat carries the
 declared length (0 to 2047 octets) and the context ID on ``s_axis_tuser``,
 which is ignored on other beats. ``tkeep`` is all ones on every beat but the
-last, where it is set contiguously from lane 0. The received length is eight
-times the number of beats before the last, plus the octets kept in the last.
+last, where it is set contiguously from lane 0. The last beat keeps at least
+one octet. The received length is eight times the number of beats before the
+last, plus the octets kept in the last.
 
 The block uses the declared length L for the output. Octets beyond L are
 accepted and discarded up to ``tlast``, and a packet that ends before L is
@@ -418,7 +419,10 @@ cleared after a reset or a BIST test, and while the ingress is closed
 effect after that packet's ``tlast``. ``s_axis_tready`` also falls as
 back-pressure while the miss table is full, both ways of the set being looked
 up are busy, a replay is waiting, or the packet buffer or the descriptors are
-full.
+full. ``s_axis_tready`` falls once all 256 descriptors are in use and the
+two-beat input buffer is full. At most eight packets of 2,047 octets wait on
+misses at once. The eighth takes the 64 reserved cells, and no further first
+beat is taken until one of them leaves.
 
 Output stream
 ~~~~~~~~~~~~~
@@ -461,7 +465,8 @@ record every three cycles.
      - context ID
 
 The queue holds 256 records. A record that finds the queue full is dropped and
-counted (event 13).
+counted (event 13). With ``fb_ready`` held low the block holds 257 records,
+256 in the queue and one offered on ``fb_``, and drops the next.
 
 Context memory
 --------------
@@ -537,7 +542,8 @@ The port follows AXI4 with these properties:
   flight address one line, whatever their direction. The slave may therefore
   return responses of different IDs in any order and may interleave the R
   beats of different bursts.
-- ``bready`` is high from the end of the power-on reset. ``rready`` is low
+- ``bready`` rises at the third ``core_clk`` edge after ``por_rst_n`` rises,
+  and stays high. ``rready`` is low
   only while the block's R queue is full, and high during the drain after a
   core reset.
 - A response of SLVERR or DECERR is counted once per burst (event 7). A fill
@@ -553,7 +559,8 @@ the bridge with a variable number of wait states. An access of any size other
 than a word, to an unaligned or unmapped address, or while the core is in
 reset completes with an ERROR response and has no effect. A write to a
 read-only register completes normally and has no effect, and IDLE and BUSY
-transfers get a zero-wait OKAY.
+transfers get a zero-wait OKAY. Bits that a register does not list read as
+0, and writes to them have no effect.
 
 .. list-table::
    :header-rows: 1
@@ -604,7 +611,8 @@ Every register takes its reset value on a core reset, so ``CTRL`` and
 ``STATUS[0]`` is high when the ingress, cache, decoder and release are all
 idle, every write-back has its B response, no line is dirty, the feedback
 queue is empty with its last record accepted on ``fb_``, and the ingress is
-closed. A BIST start while it is low, or while ``STATUS[4]`` is high, is
+closed. ``STATUS[0]`` stays high while a test runs and is low while the tag
+words are cleared after it. A BIST start while it is low, or while ``STATUS[4]`` is high, is
 refused and sets ``STATUS[5]``. ``BIST_FAIL`` and ``BIST_ADDR`` are cleared
 when a test starts, and ``STATUS[7]`` is valid once ``STATUS[6]`` is set.
 Macro index m: 0 to 3 context data, 4 tags, 5 to 8 pending packets,
@@ -612,11 +620,16 @@ Macro index m: 0 to 3 context data, 4 tags, 5 to 8 pending packets,
 
 A flush stops new lookups at once, lets the waiting lists replay until the
 miss table is empty, then writes back every valid dirty line one at a time
-(AWID 63) and marks it clean. ``STATUS[1]`` stays high until the last B
-response, when no line is dirty. The ingress goes on taking beats until its
+(AWID 63) and marks it clean. A flush reads all 256 tag words, also when no
+line is dirty. ``STATUS[1]`` falls once that walk has ended and every flush
+write-back has its B response. The ingress goes on taking beats until its
 buffers are full. A flush command while ``STATUS[1]`` is high is ignored.
 
-Event index e is the ``EV_*`` number of the package:
+Event index e is the ``EV_*`` number of the package. Each event is counted
+when its unit handles the packet. Event 0 is counted when the ingress takes
+the first beat from its two-beat input buffer, which for a UO packet is when
+the cache takes its lookup. While ``s_axis_tready`` is low, a count can
+therefore trail the port by up to two packets.
 
 .. list-table::
    :header-rows: 1
@@ -654,7 +667,8 @@ Event index e is the ``EV_*`` number of the package:
      - every burst with a SLVERR or DECERR response
    * - 8
      - ``EV_DECODED``
-     - every packet whose CRC-3, CRC-7 or CRC-8 passes
+     - every packet whose CRC-3, CRC-7 or CRC-8 passes, except an IR or
+       IR-DYN whose content check then fails (event 10)
    * - 9
      - ``EV_CRC_FAIL``
      - every packet whose CRC-3, CRC-7 or CRC-8 fails
@@ -664,7 +678,8 @@ Event index e is the ``EV_*`` number of the package:
        than a failed CRC
    * - 11
      - ``EV_OUT_PACKET``
-     - every packet sent on ``m_axis_``
+     - every packet sent on ``m_axis_``. The beat that closes a cut output
+       packet after a core reset is not counted.
    * - 12
      - ``EV_FEEDBACK``
      - every feedback record written to the queue
@@ -723,7 +738,8 @@ octet, the CRC-8 and the dynamic chain. The chains are, in order:
      - content
    * - IPv4 static
      - 10
-     - version 4 in the upper nibble, protocol 17, source, destination
+     - version 4 in the upper nibble (the lower nibble is not checked),
+       protocol 17, source, destination
    * - UDP static
      - 4
      - source port, destination port
@@ -865,7 +881,8 @@ States and feedback
 
 The mode in effect is the line's own mode bit. An IR with the dynamic chain
 sets the mode from ``CTRL[1]``, and an IR without it, an IR-DYN and the other
-packets keep it. A packet whose CRC fails, or that is dropped, changes
+packets keep it. An IR with the dynamic chain that passes is answered in the
+mode that it sets. A packet whose CRC fails, or that is dropped, changes
 nothing else and makes no output. A fill that ended in an AXI error gives a
 line of zeros (NC in U-mode), and a line state of 3 is taken as NC. A UOR-2
 that fails its CRC in SC is a CRC failure, not a drop, and stays in SC with no
@@ -881,7 +898,9 @@ outcome:
   below the IR header length (each a drop), then the CRC-8. After the CRC-8
   passes come the content checks (version, protocol, NBO, the two 0x00 list
   octets, an RTP first octet of 0x80 or 0xA0, and an IR-DYN profile equal to
-  the line's), whose failure is a drop.
+  the line's), whose failure is a drop. An IR or IR-DYN whose CRC-8 passes
+  and whose content check fails counts as event 10 only. In NC or SC its
+  STATIC-NACK carries the context's SN.
 
 In O-mode the decoder queues a record ``{acktype, mode, SN[11:0], 0, ID}``:
 
@@ -890,7 +909,9 @@ In O-mode the decoder queues a record ``{acktype, mode, SN[11:0], 0, ID}``:
 - STATIC-NACK after a failed IR or IR-DYN and for any packet dropped in NC or
   SC.
 
-The SN is the decoded one when the CRC passes, else the context's. U-mode
+A packet dropped in FC makes no record.
+The SN is the decoded one when the CRC passes and no content check fails,
+else the context's. U-mode
 sends no records.
 
 Header rebuild

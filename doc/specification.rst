@@ -105,7 +105,9 @@ Of the 14 ID bits, 8 select the set and 6 form the tag. The ingress holds 64
 cells (one packet of the largest size) in reserve before it takes a first
 beat, so that a packet that has started never waits for a cell behind an
 older packet that the release will only reach later. The other 448 cells hold
-packets waiting on misses. The datapath notes (section Cell reservation) give
+packets waiting on misses, so at most eight packets of 2,047 octets wait at
+once, the eighth in the reserved cells, and no further first beat is taken
+until one of them leaves. The datapath notes (section Cell reservation) give
 the case that needs this. The ingress does not
 extract fields or the compressed header length, because the layout of a UO
 header depends on the context's profile, RND and ``udp_csum_on``, which are
@@ -247,7 +249,9 @@ rules.
 
 A flush stops arrivals at once, lets the replays finish until the table is
 empty, then reads every set and writes back each valid dirty line, one at a
-time, marking it clean. It ends after the last B response with no line dirty.
+time, marking it clean. It reads all 256 tag words, also when no line is
+dirty, and ends once that walk has ended and every flush write-back has its B
+response.
 
 These rules were model-checked before the cache RTL was written, with a
 message-level Murphi model of misses, fills, write-backs, B responses,
@@ -857,8 +861,8 @@ without output and counted. A packet whose first byte is no listed type is
 dropped by the ingress and counted as a bad type, with no lookup. Any other
 packet outside the subset is counted as dropped by the decoder and leaves the
 context unchanged. In O-mode a dropped packet whose
-context is in NC or SC also makes a STATIC-NACK record, as any dropped packet
-does. The flow then recovers through the repair rules of the compressor.
+context is in NC or SC also makes a STATIC-NACK record, and one in FC makes
+none. The flow then recovers through the repair rules of the compressor.
 
 RTL freeze
 ----------

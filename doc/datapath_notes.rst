@@ -86,7 +86,12 @@ never held. A read is granted in a cycle without a write to the lowest
 requesting port (0 cache replays, 1 decoder IR headers, 2 release), and the
 four lanes are registered beside the macros so that ``read_data`` and the
 port's ``read_valid`` come two cycles after the grant. ``read_data`` holds only
-in that cycle. The used-cell map is 512 flops. ``alloc_used`` shows the map for
+in that cycle. A UO packet can join a waiting list from its first beat, so the
+replay port is held while its packet (``replay_desc``) is being received and
+none of its cells has landed. The hold is a registered flag, and the read is
+granted at the earliest in the second cycle after the first cell's write.
+
+The used-cell map is 512 flops. ``alloc_used`` shows the map for
 ``alloc_index`` in the same cycle, an allocation or free takes effect at the
 next edge, and one of each can occur in a cycle on different cells.
 

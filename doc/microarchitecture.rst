@@ -92,7 +92,9 @@ Packet buffer
    ``alloc_index`` is taken, ``alloc`` marks it taken and ``free`` releases one
    cell. The ingress shows the packet it is writing (``rx_active``,
    ``rx_desc``) and how many of its cells are complete (``rx_cells``), so that
-   the release can follow a long packet through the buffer.
+   the release can follow a long packet through the buffer and the replay
+   read waits for its packet's first cell. ``replay_desc`` is the replay's
+   ``desc_read_index``, which stays on the port until the pop.
 
 Decode job (context cache to decoder)
    ``job_valid`` carries one ``job_t``, at most every four cycles, and the

@@ -404,6 +404,8 @@ module aswan_miss_table
     end
   end
 
+  // The index stays on the port up to the pop, because the packet buffer holds
+  // the cell read while that packet's first cell is unwritten.
   assign desc_read = replay_state == R_DESC;
   assign desc_read_index = r_desc;
   assign pb_read = replay_state == R_CELL;

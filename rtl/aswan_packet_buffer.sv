@@ -16,6 +16,11 @@ module aswan_packet_buffer
   output logic [2:0]                read_valid,
   output logic [255:0]              read_data,
 
+  input  logic                      rx_active,
+  input  logic [DESC_BITS-1:0]      rx_desc,
+  input  logic [6:0]                rx_cells,
+  input  logic [DESC_BITS-1:0]      replay_desc,    // packet of the port 0 read
+
   input  logic                      alloc,
   input  logic [CELL_BITS-1:0]      alloc_index,
   output logic                      alloc_used,
@@ -33,6 +38,23 @@ module aswan_packet_buffer
 
   localparam int CELLS = 1 << CELL_BITS;
 
+  // REPLAY HOLD
+  // A UO packet can join a waiting list from its first beat, so its replay can
+  // ask for the first cell before the ingress has written it. Port 0 is held
+  // while its packet is being received with no cell landed. The flag is
+  // registered to keep the compare off the macro address. That costs a cycle at
+  // most, because replay_desc is set at least two cycles before the request and
+  // rx_cells of a live packet only grows.
+  logic replay_wait;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      replay_wait <= 1'b0;
+    end else begin
+      replay_wait <= rx_active && rx_desc == replay_desc && rx_cells == 7'd0;
+    end
+  end
+
   // ARBITER
   // Ingress writes are never held, so a read is granted only in a cycle without one.
   logic                 read_any;
@@ -42,7 +64,7 @@ module aswan_packet_buffer
     read_grant = '0;
     read_address = read_cell[2];
     if (!write) begin
-      if (read[0]) begin
+      if (read[0] && !replay_wait) begin
         read_grant[0] = 1'b1;
         read_address = read_cell[0];
       end else if (read[1]) begin

@@ -415,6 +415,7 @@ module aswan_rohcd
   logic [2:0][CELL_BITS-1:0] pb_read_cell;
   logic [2:0]                pb_read_valid;     // data two cycles after the grant
   logic [255:0]              pb_read_data;
+  logic [DESC_BITS-1:0]      desc_read_index;   // replay head, also for the cell hold
   logic                      cell_free;
   logic [CELL_BITS-1:0]      cell_free_index;
 
@@ -430,6 +431,10 @@ module aswan_rohcd
     .read_cell        (pb_read_cell),
     .read_valid       (pb_read_valid),
     .read_data        (pb_read_data),
+    .rx_active        (rx_active),
+    .rx_desc          (rx_desc),
+    .rx_cells         (rx_cells),
+    .replay_desc      (desc_read_index),
     .alloc            (cell_alloc),
     .alloc_index      (cell_alloc_index),
     .alloc_used       (cell_used),
@@ -450,7 +455,6 @@ module aswan_rohcd
   logic [DESC_BITS-1:0] desc_successor;
   logic                 desc_read;
   logic                 desc_read_grant;
-  logic [DESC_BITS-1:0] desc_read_index;
   logic                 desc_read_valid;      // two cycles after the grant
   desc_t                desc_read_data;
   logic [DESC_BITS-1:0] desc_query_index;

@@ -598,15 +598,20 @@ transfers get a zero-wait OKAY.
      - RO, any write clears
      - count of event e, saturating at 0xFFFFFFFF
 
-Every register takes its reset value on a core reset, so ``CTRL`` and
-``CONTEXT_BASE`` must be written again after one.
+``CTRL`` and ``CONTEXT_BASE`` keep their values through a core reset and
+take their reset values only on ``por_rst_n``. Every other register takes its
+reset value on a core reset.
 
 ``STATUS[0]`` is high when the ingress, cache, decoder and release are all
 idle, every write-back has its B response, no line is dirty, the feedback
 queue is empty with its last record accepted on ``fb_``, and the ingress is
 closed. A BIST start while it is low, or while ``STATUS[4]`` is high, is
-refused and sets ``STATUS[5]``. ``BIST_FAIL`` and ``BIST_ADDR`` are cleared
-when a test starts, and ``STATUS[7]`` is valid once ``STATUS[6]`` is set.
+refused and sets ``STATUS[5]``. A start that is taken clears ``STATUS[6]``,
+``STATUS[7]``, ``BIST_FAIL`` and ``BIST_ADDR``. At the end of a test
+``STATUS[4]`` falls in the same cycle as ``STATUS[6]`` rises, and
+``STATUS[7]`` is valid once ``STATUS[6]`` is set. The tag words are then
+cleared with ``STATUS[0]`` and ``STATUS[3]`` low, so a start is refused until
+the clear has finished.
 Macro index m: 0 to 3 context data, 4 tags, 5 to 8 pending packets,
 9 descriptors, 10 feedback queue.
 
@@ -908,6 +913,12 @@ Resets at the ports
 
 No port accepts a transfer while the logic behind it is in reset.
 
+The core samples ``core_rst_n`` through a two-flop synchronizer and takes the
+reset at the second rising ``core_clk`` edge after the fall (the third if the
+first stage goes metastable). Up to and including that edge every port works
+as usual. The outputs named below fall right after it, so the neighbours and
+the block's own packet-open flags see them fall at the same edge.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 84
@@ -916,34 +927,37 @@ No port accepts a transfer while the logic behind it is in reset.
      - while the core is in reset (``core_rst_n`` alone)
    * - ``s_axis_``
      - ``tready`` low until the AXI drain has ended and the tag words are
-       cleared. If a packet was open when the reset asserted, the beats that
-       follow are then accepted and discarded through the next ``tlast``,
-       with no output, count or feedback.
+       cleared. If a packet was open at the edge that took the reset, the
+       beats that follow are then accepted and discarded through the next
+       ``tlast``, with no output, count or feedback.
    * - ``m_axis_``
-     - ``m_axis_tvalid`` falls at once, also with ``m_axis_tready`` low, and
-       the beat offered is withdrawn. If an output packet was cut, the first
-       beat offered after the core leaves reset closes it with ``tlast`` and
+     - ``m_axis_tvalid`` falls, also with ``m_axis_tready`` low, and the beat
+       offered is withdrawn. If an output packet was cut, the first beat
+       offered after the core leaves reset closes it with ``tlast`` and
        ``tuser[14]`` set, ``tkeep`` 0x00, ``tdata`` zero and ``tuser[13:0]``
        the packet's context ID.
    * - ``fb_``
-     - ``fb_valid`` falls at once, also with ``fb_ready`` low, and the record
-       is lost with the rest of the queue.
+     - ``fb_valid`` falls, also with ``fb_ready`` low, and the record is lost
+       with the rest of the queue.
    * - ``m_axi_``
-     - a VALID that is high stays high until accepted. The port sees the
-       reset within three ``core_clk`` cycles of the fall, and from then on
-       issues no new burst, presents every further W beat of an open burst
-       with WSTRB 0x00 (a beat already presented keeps its strobes until
-       accepted) and holds ``rready`` and ``bready`` high. A write-back not
-       yet started is dropped. Every R and B beat of
-       bursts issued before the reset is accepted and discarded. The core
-       leaves reset only when no burst is outstanding.
+     - a VALID that is high stays high until accepted. From the edge that
+       took the reset the port issues no new burst, presents every further W
+       beat of an open burst with WSTRB 0x00 (a beat already presented keeps
+       its strobes until accepted) and holds ``rready`` and ``bready`` high.
+       A write-back not yet started is dropped. Every R and B beat of bursts
+       issued before the reset is accepted and discarded. The core leaves
+       reset only when no burst is outstanding.
    * - ``ahb_``
      - every access completes with ERROR and has no effect.
 
-``por_rst_n`` clears the AXI port state and both packet-open flags as well:
-every VALID on the block's outputs falls, a cut output packet is not closed,
-and no R or B beat may arrive until the memory system leaves its reset. The
-neighbours on the streams must be reset with it.
+The ingress opens again with ``CTRL`` and ``CONTEXT_BASE`` as software last
+wrote them, because only ``por_rst_n`` clears those two registers.
+
+``por_rst_n`` acts at once and clears the AXI port state, both packet-open
+flags, ``CTRL`` and ``CONTEXT_BASE`` as well: every VALID on the block's
+outputs falls, a cut output packet is not closed, and no R or B beat may
+arrive until the memory system leaves its reset. The neighbours on the
+streams must be reset with it.
 
 While the fabric is in reset, ``ahb_hreadyout`` is high, ``ahb_hresp`` is
 OKAY, ``ahb_hrdata`` is zero and every transfer is ignored. Address phases at
@@ -998,20 +1012,22 @@ cases of the design review.
      - The rest of the input packet is discarded, and the output packet is
        closed with an error beat (S5).
    * - an AHB access during a core reset
-     - ERROR with no effect for every address phase sampled from the fourth
-       rising ``fabric_clk`` edge after ``core_rst_n`` falls to the third
-       after it rises. The core leaves reset at the third ``core_clk`` edge
-       after ``core_rst_n`` rises, or when the AXI drain ends if that is
-       later, and accesses from the fourth ``fabric_clk`` edge after that
-       complete normally. Between these edges either outcome is correct. An
-       access that the core performs in the first two ``core_clk`` cycles of
-       its reset still completes with OKAY, a read returning reset values and
-       a write being lost. No register keeps a trace of any access, since
-       every register is reset.
+     - ERROR with no effect for every address phase sampled from the fifth
+       rising ``fabric_clk`` edge after ``core_rst_n`` falls to the second
+       after it rises. The core takes the reset as in Resets at the ports and
+       leaves it at the second ``core_clk`` edge after ``core_rst_n`` rises
+       (the third if the synchronizer goes metastable), or two edges after
+       the AXI drain ends if that is later, and accesses from the fourth
+       ``fabric_clk`` edge after that complete normally. Between these edges
+       either outcome is correct. An access that the core performs in the
+       first two ``core_clk`` cycles of its reset still completes with OKAY.
+       A read then returns reset values, a write to ``CTRL`` or
+       ``CONTEXT_BASE`` takes effect and a write to any other register is
+       lost.
    * - an AHB access during a fabric reset
      - Ignored with OKAY, as in Resets at the ports. An access that was already
-       with the core when the reset asserted either took effect before the
-       reset ended or not at all, and never takes effect later.
+       with the core when the reset asserted either took effect whole before
+       the reset ended or not at all, and never takes effect later.
    * - a BIST start in mid-traffic
      - Refused: ``STATUS[5]`` is set and nothing else changes. Traffic goes on
        unaffected (R10).

@@ -336,8 +336,10 @@ Crossings are bounded with ``set_max_delay -ignore_clock_latency 8.333`` and
 Resets
 ~~~~~~
 
-There are three reset ports. Each asserts asynchronously and is released
-through a two-flop synchronizer in its own domain. In ``test_mode`` the
+There are three reset ports. ``por_rst_n`` and ``fabric_rst_n`` assert
+asynchronously and are released through a two-flop synchronizer in their own
+domain. ``core_rst_n`` is sampled through a two-flop synchronizer, so the core
+takes it at a ``core_clk`` edge. In ``test_mode`` the
 synchronizers are bypassed so that scan controls every reset.
 
 .. list-table::
@@ -351,7 +353,8 @@ synchronizers are bypassed so that scan controls every reset.
        packet-open flags of both streams
      - 8 ``core_clk`` cycles
    * - ``core_rst_n``
-     - the core domain except the AXI port state and the packet-open flags
+     - the core domain except the AXI port state, the packet-open flags,
+       ``CTRL`` and ``CONTEXT_BASE``
      - 8 ``core_clk`` cycles
    * - ``fabric_rst_n``
      - the AHB slave and the fabric half of the bridge
@@ -359,8 +362,11 @@ synchronizers are bypassed so that scan controls every reset.
 
 ``por_rst_n`` must be asserted together with the memory system's reset, so
 that no R or B beat of a burst that it forgets can arrive later (S2). Inside
-the core, ``por_rst_n`` or ``core_rst_n`` asserts a reset request at once.
-The rest of the core leaves reset only when the AXI port has drained, and the
+the core, ``por_rst_n`` asserts the run reset at once and ``core_rst_n`` at
+the second or third rising ``core_clk`` edge after it falls. The port
+registers of the AXI master stop loading from the core at that same edge, so
+every path from the run reset into a register outside it is an ordinary
+timed one. The core leaves reset only when the AXI port has drained, and the
 256 tag words are then cleared before ``s_axis_tready`` can rise (R10).
 
 The minimum lengths come from the bridge, whose two halves must each see a
@@ -372,18 +378,20 @@ reset of the other domain however short it is:
   the core is in reset, and the fabric half answers ERROR at once while its
   synchronized copy of the core's reset shows it. That copy passes a two-flop
   synchronizer whose first edge can come up to one fabric period after the
-  fall and can go metastable, so it shows the reset at most three fabric
-  periods (50 ns, six core cycles) after the fall. With the two cycles of the
-  core's own two-flop release, the core reset must last 8 core cycles
-  (66.7 ns).
+  run reset asserts and can go metastable, so it shows the reset at most
+  three fabric periods (50 ns, six core cycles) later. The run reset asserts
+  at most three core cycles after ``core_rst_n`` falls and releases more than
+  one after it rises, so it lasts at least two cycles less than the core
+  reset, which must therefore last 8 core cycles (66.7 ns).
 - ``fabric_rst_n``: a fabric reset also clears the core half of the bridge
   through a synchronized copy, so that a half-finished handshake cannot fire
-  later. The core half sees it within three core periods (25 ns), and the
-  fabric's acknowledge synchronizer then needs two fabric edges (33.3 ns) to
+  later. The core half samples it and is cleared at the second or third core
+  edge, within three core periods (25 ns), and the fabric's acknowledge
+  synchronizer then needs two fabric edges (33.3 ns) to
   show the cleared toggle. The 58.3 ns are rounded up to 4 fabric cycles
   (66.7 ns), and the fabric's own two-flop release is kept as margin.
 
-Every pipeline and queue is cleared by the asynchronous assertion itself. The
+Every pipeline and queue is cleared by the run reset itself. The
 AXI drain and the tag clear are timed by the block and extend its internal
 reset, so they add nothing to the minimum length.
 
@@ -392,8 +400,11 @@ Reset of one domain alone
 
 A core reset (``core_rst_n`` alone) in mid-traffic goes through these steps:
 
-1. At the assertion, ``s_axis_tready``, ``m_axis_tvalid`` and ``fb_valid``
-   fall, and every core register takes its reset value. Cached contexts,
+1. The core takes the reset at the second rising ``core_clk`` edge after
+   ``core_rst_n`` falls (the third if the synchronizer goes metastable), and
+   works as usual up to that edge. Right after it ``s_axis_tready``,
+   ``m_axis_tvalid`` and ``fb_valid`` fall, and every core register except
+   ``CTRL`` and ``CONTEXT_BASE`` takes its reset value. Cached contexts,
    pending packets and queued feedback records are lost, and the flows
    recover through the RoHC repair rules.
 2. The AXI port holds any AWVALID, ARVALID or WVALID that is high until it is
@@ -405,9 +416,10 @@ A core reset (``core_rst_n`` alone) in mid-traffic goes through these steps:
 3. When the port is idle the core leaves reset. If the output packet was cut,
    the release first closes it with one beat that has ``tlast`` and the error
    bit set (S5).
-4. The core clears the 256 tag words and raises ``s_axis_tready``. If the
-   input packet was cut, the ingress discards beats through the next
-   ``tlast`` before it takes a first beat (S5).
+4. The core clears the 256 tag words and raises ``s_axis_tready``, with
+   ``CTRL`` and ``CONTEXT_BASE`` as software last wrote them. If the input
+   packet was cut, the ingress discards beats through the next ``tlast``
+   before it takes a first beat (S5).
 
 The AXI port state and the two packet-open flags are cleared only by
 ``por_rst_n``. At power-up their flops hold random values, and without
@@ -418,8 +430,11 @@ While the core is in reset an AHB access to any register completes with an
 ERROR response and has no effect. The fabric domain keeps running.
 
 A fabric reset (``fabric_rst_n`` alone) clears the AHB slave and the core half
-of the bridge. The core keeps running with its registers as they were, and
-traffic is not disturbed.
+of the bridge. The core half is cleared at a ``core_clk`` edge, and register
+writes stop at that edge, so a write under way takes effect whole or not at
+all. The fabric half keeps the address and data of a request through its
+reset, because the core may still be capturing them. The core keeps running
+with its registers as they were, and traffic is not disturbed.
 
 Test
 ----

@@ -226,11 +226,12 @@ class Case:
             self.words += ctx.compare_mask()
 
     def reset(self, resets, trigger=TRIGGER_CYCLES, point=0, extra=0):
-        """Core and power-on resets lose every cached context and the CTRL value."""
+        """Core and power-on resets lose every cached context. Only the power-on reset clears CTRL."""
         self.cmd(CMD_RESET, resets, (trigger << 24) | ((extra & 0xFF) << 16) | (point & 0xFFFF))
         if resets & 5:
             self.ctx = {}
             self.flows = {}
+        if resets & 4:
             self.decompressor.cfg_omode = 0
 
     def write(self, directory):

@@ -79,8 +79,10 @@ module aswan_ingress
 
   // PACKET FRAMING
   // in_open follows the source's framing and only the power-on reset clears it.
-  // in_synced is cleared by every reset, so after a core reset in mid-packet the
-  // rest of that packet is taken and dropped until its tlast.
+  // The run reset asserts at a core_clk edge, so in_open and the source see
+  // s_axis_tready fall at the same edge. in_synced is cleared by every reset,
+  // so after a core reset in mid-packet the rest of that packet is taken and
+  // dropped until its tlast.
   logic accept;
   logic keep_beat;
   logic in_open;

@@ -164,15 +164,19 @@ module aswan_mbist #(
           end
         end
         DRAIN: begin
-          // Wait for the last compare in the collars before reporting.
+          // Wait for the last compare in the collars before reporting. done
+          // comes a cycle before busy falls, so that STATUS sets the done bit
+          // at the edge where it clears the busy bit.
           drain_count <= drain_count + 3'd1;
           if (drain_count == 3'd1) begin
             cmd_en <= 1'b0;
           end
+          if (drain_count == 3'd3) begin
+            done <= 1'b1;
+          end
           if (drain_count == 3'd4) begin
             state <= FINISH;
             busy <= 1'b0;
-            done <= 1'b1;
           end
         end
         default: begin

@@ -6,7 +6,7 @@ module aswan_mem_if
 ) (
   input  logic                clk,
   input  logic                por_n,
-  input  logic                run_n,            // core run reset, sampled as data
+  input  logic                run_n,            // core run reset, also used as data
   input  logic                core_req_n,
   output logic                axi_idle,
   input  logic [31:0]         context_base,
@@ -74,16 +74,12 @@ module aswan_mem_if
   localparam int ID_BITS = $clog2(READ_IDS);
 
   // RUN STATE
-  // The core reset is asserted asynchronously, so it is synchronized before it
-  // steers the port. While it is low every response is taken and dropped.
+  // The run reset asserts at a core_clk edge, so the port registers stop
+  // loading from the core at the same edge as the core is cleared. While
+  // running is low every response is taken and dropped.
   logic running;
 
-  aswan_sync u_run_sync (
-    .clk   (clk),
-    .rst_n (por_n),
-    .d     (run_n & core_req_n),
-    .q     (running)
-  );
+  assign running = run_n & core_req_n;
 
   // FIXED BURST FIELDS
   assign m_axi_arlen = 8'd3;
@@ -108,7 +104,7 @@ module aswan_mem_if
 
   assign ar_free = !ar_pending && running;
   assign ar_handshake = ar_valid_q && m_axi_arready;
-  assign ar_move = ar_pending && (!ar_valid_q || ar_handshake);
+  assign ar_move = ar_pending && running && (!ar_valid_q || ar_handshake);
 
   // The request register belongs to the core, so the core reset clears it.
   always_ff @(posedge clk or negedge run_n) begin

@@ -6,6 +6,7 @@ module aswan_regbank_core
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    por_n,
   input  logic                    fabric_sync_n,
   input  logic                    test_mode,
 
@@ -50,19 +51,26 @@ module aswan_regbank_core
   // BRIDGE RESET
   // The bridge half is cleared by the fabric reset only. A core reset leaves
   // the handshake running and answers every access with an error instead,
-  // so neither side can see a stale toggle afterwards.
+  // so neither side can see a stale toggle afterwards. The fabric reset is
+  // sampled as data, so it clears the bridge and stops register writes at
+  // the same core_clk edge.
+  logic bridge_sync_n;
   logic bridge_rst_n;
 
-  aswan_reset_sync u_bridge_reset_sync (
-    .clk        (clk),
-    .rst_n      (fabric_sync_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (bridge_rst_n)
+  aswan_sync #(
+    .WIDTH (1)
+  ) u_bridge_reset_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (fabric_sync_n),
+    .q     (bridge_sync_n)
   );
 
+  assign bridge_rst_n = test_mode ? fabric_sync_n : bridge_sync_n;
+
   // CROSSINGS
-  // The run reset asserts asynchronously, so a flop cleared by it is
-  // resampled before the bridge uses it as data.
+  // The bridge sees the run state two cycles late, so an access in the first
+  // two cycles of a core reset still completes.
   logic core_up;
   logic req_sync;
   logic core_running;
@@ -145,7 +153,7 @@ module aswan_regbank_core
   assign select_bist_addr = (word[9:4] == 6'd1) & (index < 4'(MACROS));
   assign select_count = (word[9:4] == 6'd2) & (index < 4'(EV_COUNT));
   assign mapped = aligned & (select_id | select_ctrl | select_command | select_status | select_context_base | select_bist_fail | select_bist_addr | select_count);
-  assign register_write = command_valid & command_write & mapped & core_running;
+  assign register_write = command_valid & command_write & mapped & core_running & bridge_rst_n;
 
   // Data bits 4 to 2 are reserved in every register.
   logic unused_wdata;
@@ -153,12 +161,14 @@ module aswan_regbank_core
   assign unused_wdata = ^command_wdata[4:2];
 
   // CONTROL REGISTERS
+  // Only the power-on reset clears them, so the ingress reopens after a core
+  // reset with the table and mode that software set.
   logic        ctrl_close;
   logic        ctrl_omode;
   logic [26:0] context_base;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge por_n) begin
+    if (!por_n) begin
       ctrl_close <= 1'b0;
       ctrl_omode <= 1'b0;
       context_base <= '0;
@@ -216,7 +226,7 @@ module aswan_regbank_core
 
       if (bist_done) begin
         bist_finished <= 1'b1;
-      end else if (clear_finished) begin
+      end else if (clear_finished || bist_start) begin
         bist_finished <= 1'b0;
       end
 

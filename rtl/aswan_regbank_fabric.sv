@@ -125,22 +125,24 @@ module aswan_regbank_fabric (
 
   // BRIDGE REQUEST
   // Address, direction and data stay unchanged from the toggle until the
-  // acknowledge, which lets the core capture them as qualified data.
+  // acknowledge, which lets the core capture them as qualified data. The
+  // fabric reset leaves them as they are, because the core may still be
+  // capturing them in the cycles before it sees that reset.
+  always_ff @(posedge clk) begin
+    if (accept && access_ok) begin
+      bridge_write <= ahb_hwrite;
+      bridge_addr <= ahb_haddr;
+    end
+    if (state == REQUEST) begin
+      bridge_wdata <= ahb_hwdata;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bridge_write <= 1'b0;
-      bridge_addr <= '0;
-      bridge_wdata <= '0;
       bridge_req_toggle <= 1'b0;
-    end else begin
-      if (accept && access_ok) begin
-        bridge_write <= ahb_hwrite;
-        bridge_addr <= ahb_haddr;
-      end
-      if (state == REQUEST) begin
-        bridge_wdata <= ahb_hwdata;
-        bridge_req_toggle <= ~bridge_req_toggle;
-      end
+    end else if (state == REQUEST) begin
+      bridge_req_toggle <= ~bridge_req_toggle;
     end
   end
 

@@ -499,7 +499,9 @@ module aswan_release
   end
 
   // OPEN PACKET ON THE OUTPUT
-  // Kept through a core reset and cleared only by the power-on reset.
+  // Kept through a core reset and cleared only by the power-on reset. The run
+  // reset asserts at a core_clk edge, so this flag and the receiver see the
+  // output registers fall at the same edge.
   always_ff @(posedge clk or negedge por_n) begin
     if (!por_n) begin
       out_open <= 1'b0;

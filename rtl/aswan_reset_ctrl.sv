@@ -21,31 +21,24 @@ module aswan_reset_ctrl (
     .rst_sync_n (por_sync_n)
   );
 
-  // CORE RESET REQUEST
-  logic core_raw_n;
+  // CORE RUN RESET
+  // core_rst_n is sampled as data, so the run reset asserts and releases at a
+  // core_clk edge, and only por_rst_n clears it asynchronously. Once asserted,
+  // it is held until the AXI port has drained.
+  logic core_release_n;
+  logic core_sync_n;
 
-  assign core_raw_n = core_rst_n & por_rst_n;
+  assign core_release_n = core_rst_n & (core_sync_n | axi_idle);
 
-  aswan_reset_sync u_core_sync (
-    .clk        (core_clk),
-    .rst_n      (core_raw_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (core_req_n)
+  aswan_sync u_core_sync (
+    .clk   (core_clk),
+    .rst_n (por_rst_n),
+    .d     (core_release_n),
+    .q     (core_sync_n)
   );
 
-  // CORE RUN RESET
-  // The rest of the core leaves reset only once the AXI port has drained.
-  logic core_run_q;
-
-  always_ff @(posedge core_clk or negedge core_req_n) begin
-    if (!core_req_n) begin
-      core_run_q <= 1'b0;
-    end else if (axi_idle) begin
-      core_run_q <= 1'b1;
-    end
-  end
-
-  assign core_run_n = test_mode ? core_req_n : core_run_q;
+  assign core_run_n = test_mode ? (core_rst_n & por_rst_n) : core_sync_n;
+  assign core_req_n = core_run_n;
 
   // FABRIC RESET
   aswan_reset_sync u_fabric_sync (

@@ -291,6 +291,7 @@ module aswan_rohcd
   ) u_regbank_core (
     .clk               (core_clk),
     .rst_n             (core_run_n),
+    .por_n             (por_sync_n),
     .fabric_sync_n     (fabric_sync_n),
     .test_mode         (test_mode),
     .bridge_req_toggle (bridge_req_toggle),
@@ -342,9 +343,10 @@ module aswan_rohcd
     .mem_dout       (mem_dout)
   );
 
-  // The test leaves background in every macro, and the cache starts clearing
-  // the tags only a cycle after done, so the ingress stays closed until then.
-  assign tags_ready = cache_ready && !bist_busy && !bist_done;
+  // The test leaves background in every macro. The cache starts clearing the
+  // tags at the edge where busy falls, so the ingress stays closed until the
+  // clear ends.
+  assign tags_ready = cache_ready && !bist_busy;
 
   // INGRESS
   logic                 lookup_valid;

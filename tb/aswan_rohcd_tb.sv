@@ -971,6 +971,16 @@ module aswan_rohcd_tb;
     end
   endtask
 
+  // core_rst_n is sampled by a two-flop synchronizer, so the core takes the reset at the second
+  // rising core_clk edge after the fall and hands over beats until then. por_rst_n acts at once.
+  task automatic core_reset_edge();
+    repeat (2) @(posedge core_clk);
+    @(negedge core_clk);
+    if (por_rst_n) begin
+      core_reset_asserted();
+    end
+  endtask
+
   // Asserts the resets in a random phase of the cycle, each for its minimum length plus extra cycles.
   task automatic pulse_resets(input int resets, input int extra, input int hold = -1);
     real core_length = (CORE_RESET_CYCLES + extra) * core_period + $urandom_range(90, 1) * core_period / 100.0;
@@ -988,8 +998,12 @@ module aswan_rohcd_tb;
     if (fabric) begin
       fabric_rst_n = 1'b0;
     end
-    if (core) begin
+    if (resets & 4) begin
       core_reset_asserted();
+    end else if (core) begin
+      fork
+        core_reset_edge();
+      join_none
     end
     if (resets & 4) begin
       // The power-on reset also clears the packet-open flags, so the source is reset with it
@@ -1027,9 +1041,11 @@ module aswan_rohcd_tb;
   task automatic release_core(input int resets);
     core_rst_n = 1'b1;
     por_rst_n = 1'b1;
-    ctrl_shadow = '0;
-    base_shadow = '0;
-    u_dram.base = '0;
+    if (resets & 4) begin
+      ctrl_shadow = '0;
+      base_shadow = '0;
+      u_dram.base = '0;
+    end
     u_dram.arm_deferred();
     for (int index = 0; index < EV_COUNT; index++) begin
       counter_base[index] = '0;
@@ -1697,7 +1713,7 @@ module aswan_rohcd_tb;
 
     // an access entirely inside a long core reset
     core_rst_n = 1'b0;
-    core_reset_asserted();
+    core_reset_edge();
     repeat (4) @(posedge core_clk);
     u_ahb.read(REG_ID, data, resp);
     if (resp != RESP_ERROR) begin
@@ -1715,9 +1731,10 @@ module aswan_rohcd_tb;
     join_none
     wait_core_ready("after a long core reset");
     expect_reg(REG_CTRL, 32'h3, 32'h0, "CTRL after a write during reset");
-    expect_reg(REG_BASE, 32'hFFFFFFFF, 32'h0, "CONTEXT_BASE after a core reset");
+    expect_reg(REG_BASE, 32'hFFFFFFFF, 32'h00ABC000, "CONTEXT_BASE after a core reset");
 
     // a core reset in each cycle of a write and of a read
+    base_shadow = 32'h00ABC000;
     for (int kind = 0; kind < 2; kind++) begin
       for (int offset = 0; offset <= span_core + 2; offset++) begin
         logic [31:0] value = {$urandom} & 32'hFFFFFFE0 | 32'h20;
@@ -1742,9 +1759,9 @@ module aswan_rohcd_tb;
         wait_core_ready("after a core reset in a bridge transfer");
         if (kind == 0) begin
           reg_read(REG_BASE, data);
-          if (data != 32'h0) begin
-            fail($sformatf("core reset %0d cycles into a write: CONTEXT_BASE %h, response %0d", offset, data,
-                           write_resp));
+          if (data != base_shadow && data != value) begin
+            fail($sformatf("core reset %0d cycles into a write of %h: CONTEXT_BASE %h, was %h, response %0d", offset,
+                           value, data, base_shadow, write_resp));
           end
         end else if (write_resp == RESP_OKAY && data != ID_VALUE) begin
           fail($sformatf("core reset %0d cycles into a read: OKAY with %h", offset, data));
@@ -1752,6 +1769,7 @@ module aswan_rohcd_tb;
         expect_reg(REG_CTRL, 32'h3, 32'h0, "CTRL after a core reset in a bridge transfer");
         value = {$urandom} & 32'hFFFFFFE0;
         reg_write(REG_BASE, value);
+        base_shadow = value;
         expect_reg(REG_BASE, 32'hFFFFFFFF, value, "CONTEXT_BASE after a core reset in a bridge transfer");
       end
     end
@@ -1817,9 +1835,11 @@ module aswan_rohcd_tb;
       end
       wait_core_ready("after both resets");
       reg_read(REG_BASE, data);
-      if (data != 32'h0) begin
-        fail($sformatf("both resets %0d cycles into a write: CONTEXT_BASE %h", offset, data));
+      if (data != base_shadow && data != value) begin
+        fail($sformatf("both resets %0d cycles into a write of %h: CONTEXT_BASE %h, was %h", offset, value, data,
+                       base_shadow));
       end
+      base_shadow = data;
       wait_status(32'h8, 32'h8, 4000, "tag words cleared after both resets");
     end
     write_base(32'h0);

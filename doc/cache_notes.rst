@@ -34,8 +34,9 @@ tag macro, which is edge 1 of the hit pipeline:
 A hit with no contention therefore raises ``job_valid`` six cycles after the
 cycle in which ``lookup_valid`` and ``lookup_ready`` are both high. Starts are
 at least four cycles apart, never while ``decoder_hold`` is high, and a replay
-always starts before a waiting arrival. At most two jobs reach the decoder
-after ``decoder_hold`` rises. At most four jobs are ever waiting for their
+always starts before a waiting arrival. ``lookups_open`` gives the decoder
+the number of lookups that can still bring a job (decoder notes, section
+Waiting jobs and IR headers). At most four jobs are ever waiting for their
 update.
 
 ``lookup_ready`` comes from a flop. It is high while the hold register is

@@ -86,7 +86,17 @@ of the following holds:
 - a job waits in the queue (an IR stays in the queue until it issues),
 - an IR is in the decode cycles before its update,
 - ``release_space`` < jobs in the queue + jobs in the decode cycles +
-  ``release_push`` + ``job_valid`` + 2.
+  ``release_push`` + ``job_valid`` + ``lookups_open``.
+
+``lookups_open`` comes from the cache and counts up to three lookups that can
+still bring a job: one in the tag stages, one in the data stage, and one start
+that the four-cycle gap allows in this cycle or the next. The last one is
+needed because hold acts only from the cycle after it is computed. A lookup
+that waits in the data stage for an earlier update of its line stays open
+for as long as it waits. A job pushed into the queue raises hold for the next
+cycle, and the cache then has at most two lookups open (the data stage and
+either the tag stages or a start in the push cycle), so three entries are
+enough.
 
 Hold is therefore high from the edge after an IR's job (edge 7) until its
 update, and longer while jobs still wait behind it. It is high during reset.
@@ -236,8 +246,8 @@ Open problems
 
 - The cell budget in the specification (section Planned size) plans 4,200
   cells for the decoder. The decoder is about 11,600. The queue (3,800) holds
-  three full jobs, because the cache may deliver two jobs after ``hold``
-  rises and the decoder always takes a job. If the cache held presented jobs
+  three full jobs (section Waiting jobs and IR headers), because the decoder
+  always takes a job. If the cache held presented jobs
   while ``hold`` is high, as a ready signal, the queue and the line repair
   would go. The release plan lists the header build and the IPv4 checksum,
   which the decoder must do because the CRC covers them, so part of the

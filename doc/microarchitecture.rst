@@ -97,9 +97,11 @@ Packet buffer
 Decode job (context cache to decoder)
    ``job_valid`` carries one ``job_t``, at most every four cycles, and the
    decoder always takes it. The cache starts a lookup or a replay only while
-   ``decoder_hold`` is low; up to two jobs already started may still arrive. The
-   job's line already holds every update of earlier jobs of the same context
-   ID, whatever their latency.
+   ``decoder_hold`` is low. ``lookups_open`` (0 to 3) counts the lookups that
+   can still bring a job: one in the tag stages, one in the data stage, and a
+   start that the four-cycle gap allows in this cycle or the next, because
+   ``decoder_hold`` is a register. The job's line already holds every update
+   of earlier jobs of the same context ID, whatever their latency.
 
 Context update (decoder to context cache)
    Exactly one ``update_valid`` per job. For UO jobs it comes three cycles after
@@ -123,4 +125,6 @@ Feedback records
 Idle and events
    Each unit's ``idle`` is high while it holds no packet, job or transfer.
    ``events`` bits are one-cycle pulses at the positions ``EV_*``; the register
-   bank counts them.
+   bank counts them. The cache raises ``axi_error_pair`` with event 7 when a
+   fill and a write-back end with an error in the same cycle, and event 7 then
+   counts two.

@@ -43,6 +43,7 @@ module aswan_context_cache
   output logic                 job_valid,
   output job_t                 job,
   input  logic                 decoder_hold,
+  output logic [1:0]           lookups_open,
   input  logic                 update_valid,
   input  update_t              update,
 
@@ -96,7 +97,8 @@ module aswan_context_cache
   output logic                 m_axi_rready,
 
   // EVENTS
-  output logic [EV_COUNT-1:0]  events
+  output logic [EV_COUNT-1:0]  events,
+  output logic                 axi_error_pair    // with event 7, a second burst ended with an error
 );
 
   localparam int SETS = 1 << SET_BITS;
@@ -402,6 +404,16 @@ module aswan_context_cache
     end
   end
 
+  // LOOKUPS STILL OPEN
+  // Counts every lookup that can still bring the decoder a job: one in the
+  // tag stages, one in the data stage, and one start that the gap allows
+  // in this cycle or the next. The decoder's hold is a register, so a hold
+  // computed now stops starts only from the next cycle on.
+  logic start_window;
+
+  assign start_window = !t1_valid && start_gap <= 2'd1;
+  assign lookups_open = 2'(t1_valid || t2_valid) + 2'(d_valid) + 2'(start_window);
+
   // DECISION AT EDGE 3
   logic [15:0] word_now;
   logic        valid0;
@@ -466,7 +478,7 @@ module aswan_context_cache
         t_lookup <= replay_start ? replay_lookup : arrival;
         t_replay <= replay_start;
         t_way <= replay_way;
-        t_lost <= replay_lost;
+        t_lost <= replay_start && replay_lost;
         t_busy <= start_busy & ~start_retire;
         t_lru <= start_lru;
       end else if (t1_valid) begin
@@ -987,6 +999,7 @@ module aswan_context_cache
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       events <= '0;
+      axi_error_pair <= 1'b0;
     end else begin
       events <= '0;
       events[EV_HIT] <= decide && is_job && !t_replay;
@@ -994,6 +1007,7 @@ module aswan_context_cache
       events[EV_FILL] <= fill_done;
       events[EV_WRITE_BACK] <= wb_load;
       events[EV_AXI_ERROR] <= (fill_done && fill_tag_error) || (b_done && b_error);
+      axi_error_pair <= fill_done && fill_tag_error && b_done && b_error;
     end
   end
 

@@ -10,6 +10,7 @@ module aswan_decoder
   input  job_t                 job,              // replay is not used
   /* verilator lint_on UNUSEDSIGNAL */
   output logic                 hold,
+  input  logic [1:0]           lookups_open,     // started and possible lookups not yet jobs
   output logic                 pb_read,
   input  logic                 pb_read_grant,
   output logic [CELL_BITS-1:0] pb_read_cell,
@@ -639,13 +640,14 @@ module aswan_decoder
   end
 
   // HOLD AND IDLE
-  // Every job inside, and the push not yet counted by the release, still
-  // needs an entry, and two jobs already started may arrive after hold rises.
+  // Every job inside, the push not yet counted by the release and every
+  // lookup that the cache still has open need an entry.
   logic [3:0] entries_needed;
   logic [1:0] queue_count_next;
   logic       hold_next;
 
-  assign entries_needed = {2'd0, queue_count} + 4'(s1_valid) + 4'(s2_valid) + 4'(release_push) + 4'(job_valid) + 4'd2;
+  assign entries_needed = {2'd0, queue_count} + 4'(s1_valid) + 4'(s2_valid) + 4'(release_push) + 4'(job_valid)
+                        + 4'(lookups_open);
   assign queue_count_next = queue_count + 2'(queue_push) - 2'(queue_pop);
   assign hold_next = (release_space < entries_needed)
                    || (queue_count_next != 2'd0)

@@ -54,6 +54,13 @@ module aswan_job_queue
     end
   end
 
+  // The decoder holds lookups while a job waits, so at most two more can come.
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push && valid == '1)) else $error("job queue pushed while full");
+    end
+  end
+
   // ENTRIES
   // A job that waits here was read before the updates still in flight, so
   // every update that writes a line replaces the line of each waiting job of

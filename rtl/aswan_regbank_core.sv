@@ -42,7 +42,8 @@ module aswan_regbank_core
   input  logic [MACROS-1:0][8:0]  bist_fail_addr,
 
   // EVENTS
-  input  logic [EV_COUNT-1:0]     events
+  input  logic [EV_COUNT-1:0]     events,
+  input  logic                    axi_error_pair      // event 7 counts two
 );
 
   localparam logic [31:0] ID_VALUE = 32'h524F4843;
@@ -230,20 +231,27 @@ module aswan_regbank_core
 
   // EVENT COUNTERS
   logic [EV_COUNT-1:0]       events_q;
+  logic                      axi_error_pair_q;
   logic [EV_COUNT-1:0][31:0] count;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       events_q <= '0;
+      axi_error_pair_q <= 1'b0;
     end else begin
       events_q <= events;
+      axi_error_pair_q <= axi_error_pair;
     end
   end
 
   for (genvar e = 0; e < EV_COUNT; e++) begin : g_count
-    logic clear;
+    logic        clear;
+    logic [31:0] step;
 
     assign clear = register_write & select_count & (index == 4'(e));
+
+    // A step of two stops at all ones.
+    assign step = (e == EV_AXI_ERROR && axi_error_pair_q && count[e] != 32'hFFFFFFFE) ? 32'd2 : 32'd1;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -251,7 +259,7 @@ module aswan_regbank_core
       end else if (clear) begin
         count[e] <= '0;
       end else if (events_q[e] && !(&count[e])) begin
-        count[e] <= count[e] + 32'd1;
+        count[e] <= count[e] + step;
       end
     end
   end

@@ -67,6 +67,13 @@ module aswan_release
 
   assign space = 4'(ENTRIES) - count;
 
+  // The decoder's hold keeps every push within the free entries.
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push && count == 4'(ENTRIES))) else $error("release queue pushed while full");
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (push) begin
       queue_header[write_pointer] <= entry.header;

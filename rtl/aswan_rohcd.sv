@@ -251,6 +251,7 @@ module aswan_rohcd
   logic [EV_COUNT-1:0] event_decoder;
   logic [EV_COUNT-1:0] event_release;
   logic [EV_COUNT-1:0] event_feedback;
+  logic                cache_axi_error_pair;
 
   // BRIDGE BETWEEN CLOCK DOMAINS
   logic        bridge_req_toggle;
@@ -317,7 +318,8 @@ module aswan_rohcd
     .bist_done         (bist_done),
     .bist_fail         (bist_fail),
     .bist_fail_addr    (bist_fail_addr),
-    .events            (event_ingress | event_cache | event_decoder | event_release | event_feedback)
+    .events            (event_ingress | event_cache | event_decoder | event_release | event_feedback),
+    .axi_error_pair    (cache_axi_error_pair)
   );
 
   // MEMORY BIST
@@ -500,6 +502,7 @@ module aswan_rohcd
   logic    job_valid;
   job_t    job;
   logic    decoder_hold;
+  logic [1:0] lookups_open;
   logic    update_valid;
   update_t update;
 
@@ -537,6 +540,7 @@ module aswan_rohcd
     .job_valid         (job_valid),
     .job               (job),
     .decoder_hold      (decoder_hold),
+    .lookups_open      (lookups_open),
     .update_valid      (update_valid),
     .update            (update),
     .tag_men           (mem_men[4]),
@@ -582,7 +586,8 @@ module aswan_rohcd
     .m_axi_rlast       (m_axi_rlast),
     .m_axi_rvalid      (m_axi_rvalid),
     .m_axi_rready      (m_axi_rready),
-    .events            (event_cache)
+    .events            (event_cache),
+    .axi_error_pair    (cache_axi_error_pair)
   );
   assign mem_addr[4][8] = 1'b0;
   assign mem_din[4][63:16] = '0;
@@ -602,6 +607,7 @@ module aswan_rohcd
     .job_valid       (job_valid),
     .job             (job),
     .hold            (decoder_hold),
+    .lookups_open    (lookups_open),
     .pb_read         (pb_read[1]),
     .pb_read_grant   (pb_read_grant[1]),
     .pb_read_cell    (pb_read_cell[1]),

@@ -612,18 +612,125 @@ def case_misses():
     return case
 
 
+# UO formats by profile and RND, each with the TS step and M bit that it can carry
+UO_FORMATS = {
+    (1, 0): (("UO-0", False, False), ("UO-1-ID", False, False), ("UO-1-TS", True, True),
+             ("UOR-2-ID", False, True), ("UOR-2-TS", True, True)),
+    (1, 1): (("UO-0", False, False), ("UO-1", True, True), ("UOR-2", True, True)),
+    (2, 0): (("UO-0", False, False), ("UO-1", False, False), ("UOR-2", False, False)),
+    (2, 1): (("UO-0", False, False), ("UOR-2", False, False)),
+}
+
+
+def send_format(case, ctx_id, name, sn_jump=1, payload=None):
+    """Moves the flow on by sn_jump, which may be zero or negative, and sends it in the named UO format."""
+    flow = case.flows[ctx_id]
+    ctx = case.ctx[ctx_id]
+    carries_ts, carries_m = next((ts, m) for format_name, ts, m in UO_FORMATS[(flow.profile, flow.ip_rnd)]
+                                 if format_name == name)
+    ts_step = case.rng.choice((1, 2, 8, 20)) if carries_ts else 0
+    ref.advance_flow(case.rng, flow, sn_jump=sn_jump, ts_step=ts_step, steady=True)
+    if flow.profile == 1:
+        flow.rtp_marker = case.rng.getrandbits(1) if carries_m else 0
+    if payload is None:
+        payload = case.payload(case.rng.randint(0, 24))
+    formats = dict(case.compressor.valid_formats(ctx, ctx_id, flow, payload, case.decompressor))
+    assert name in formats, (ctx_id, name, sn_jump, sorted(formats))
+    result = case.packet(ctx_id, raw=formats[name], payload=payload)
+    assert result.output is not None
+    return result
+
+
+def set_line(case, ctx_id, **fields):
+    """Changes the flow and the context record just written for it."""
+    flow = case.flows[ctx_id]
+    ctx = case.ctx[ctx_id]
+    for name, value in fields.items():
+        setattr(flow, name, value)
+        setattr(ctx, name, value)
+    assert case.words[-5] == (REC_CONTEXT << 56) | ctx_id
+    case.words[-4:] = ctx.words()
+
+
 def case_crc_feedback():
     case = Case("crc_feedback", 105, base=0x7FF00000, omode=1)
     rng = case.rng
     case.cmd(CMD_SOURCE, 10)
     case.cmd(CMD_SINK, 70, 60)
-    ids = distinct_ids(rng, 48)
+
+    # A profile 0x0001 line with P, M, PT and TS set gets an IR of profile 0x0002, then an IR of
+    # profile 0x0001, both without the dynamic chain. The second IR must rebuild P, M, PT and TS
+    # as zero. Lines 2 and 3 get the middle IR with the dynamic chain, and lines 4 and 5 take
+    # their RTP fields from an IR with the dynamic chain first.
+    case.cmd(CMD_MARK, 0, 1)
+    switched = distinct_ids(rng, 6)
+    for index, ctx_id in enumerate(switched):
+        case.new_flow(ctx_id, profile=1, rnd=index % 2, csum=0, omode=index % 2)
+        set_line(case, ctx_id, rtp_pad=1, rtp_marker=1, rtp_pt=0x06, ts=0x66E5382D + index)
+    for index, ctx_id in enumerate(switched):
+        flow = case.flows[ctx_id]
+        if index >= 4:
+            flow.rtp_pt = 0x60 + index
+            flow.ts = rng.getrandbits(32) | 1
+            case.packet(ctx_id, raw=ref.ir_packet(flow, dynamic=True), payload=case.payload(4))
+        other = flow.copy()
+        other.profile = 2
+        case.packet(ctx_id, raw=ref.ir_packet(other, dynamic=index in (2, 3)), payload=case.payload(6))
+        result = case.packet(ctx_id, raw=ref.ir_packet(flow, dynamic=False), payload=case.payload(8))
+        assert result.output[28:30] == b"\x80\x00" and result.output[32:36] == bytes(4), result.output.hex()
+        flow.rtp_pad = flow.rtp_marker = flow.rtp_pt = flow.ts = 0
+    for ctx_id in switched:
+        for name in ("UO-0", "UOR-2-TS" if case.flows[ctx_id].ip_rnd == 0 else "UOR-2"):
+            send_format(case, ctx_id, name)
+    case.cmd(CMD_SYNC)
+    case.cmd(CMD_COUNTERS, 0, CHECKED_EVENTS)
+
+    # SN at the edges of the interpretation interval, p = 1 for profile 0x0001 and -1 for
+    # 0x0002. Some lines start at SN 0xFFFF so that the interval wraps.
+    case.cmd(CMD_MARK, 0, 2)
+    edges = distinct_ids(rng, 8, avoid=switched)
+    for index, ctx_id in enumerate(edges):
+        case.new_flow(ctx_id, profile=1 if index < 6 else 2, rnd=index % 2, csum=(index // 2) % 2,
+                      omode=(index // 3) % 2)
+        if index % 3 == 0:
+            set_line(case, ctx_id, sn=0xFFFF)
+    for ctx_id in edges:
+        flow = case.flows[ctx_id]
+        if flow.profile == 1:
+            short = "UO-1" if flow.ip_rnd else "UO-1-ID"
+            long = "UOR-2" if flow.ip_rnd else "UOR-2-ID"
+            plan = (("UO-0", 1), ("UO-0", 0), ("UO-0", -1), ("UO-0", 1), ("UO-0", 14), (short, -1), (short, 0),
+                    (long, -1), (long, 0), (long, 62), (long, -1), ("UO-0", 1))
+        else:
+            short = "UO-0" if flow.ip_rnd else "UO-1"
+            plan = (("UO-0", 1), ("UO-0", 16), (short, 1), (short, 16 if flow.ip_rnd else 32), ("UOR-2", 32),
+                    ("UOR-2", 1), ("UO-0", 16))
+        for name, jump in plan:
+            send_format(case, ctx_id, name, sn_jump=jump)
+    case.cmd(CMD_SYNC)
+    case.cmd(CMD_COUNTERS, 0, CHECKED_EVENTS)
+
+    # every UO format of both profiles, with and without RND and the UDP checksum
+    case.cmd(CMD_MARK, 0, 3)
+    formats = distinct_ids(rng, 16, avoid=switched + edges)
+    for index, ctx_id in enumerate(formats):
+        case.new_flow(ctx_id, profile=1 + (index >> 2) % 2, rnd=(index >> 1) % 2, csum=index % 2,
+                      omode=index >> 3)
+    for round_index in range(3):
+        for ctx_id in formats:
+            flow = case.flows[ctx_id]
+            for name, _, _ in UO_FORMATS[(flow.profile, flow.ip_rnd)]:
+                send_format(case, ctx_id, name, sn_jump=rng.choice((1, 1, 2, 3)))
+    case.cmd(CMD_SYNC)
+    case.cmd(CMD_COUNTERS, 0, CHECKED_EVENTS)
+
+    ids = distinct_ids(rng, 48, avoid=switched + edges + formats)
     for index, ctx_id in enumerate(ids):
         state = (ref.ST_NC, ref.ST_SC, ref.ST_FC, ref.ST_FC)[index % 4]
         case.new_flow(ctx_id, state=state, omode=index % 2, nc_garbage=index % 8 == 0)
 
     # failures and recovery in every state, both modes
-    case.cmd(CMD_MARK, 0, 1)
+    case.cmd(CMD_MARK, 0, 4)
     for step in range(14):
         if step == 7:
             case.cmd(CMD_SYNC)
@@ -667,7 +774,7 @@ def case_crc_feedback():
     case.set_omode(1)
 
     # back-pressure held on both outputs
-    case.cmd(CMD_MARK, 0, 2)
+    case.cmd(CMD_MARK, 0, 5)
     case.cmd(CMD_SINK, 100, 100)
     case.cmd(CMD_FB_HOLD, 0, 3000)
     case.cmd(CMD_M_HOLD, 0, 1200)
@@ -682,10 +789,10 @@ def case_crc_feedback():
     case.cmd(CMD_COUNTERS, 0, CHECKED_EVENTS)
 
     # more records than the queue holds, with fb_ready held low
-    case.cmd(CMD_MARK, 0, 3)
+    case.cmd(CMD_MARK, 0, 6)
     case.cmd(CMD_LOSSY_FEEDBACK, 1)
     case.cmd(CMD_FB_HOLD, 0, 6000)
-    flood = distinct_ids(rng, 40, avoid=ids)
+    flood = distinct_ids(rng, 40, avoid=switched + edges + formats + ids)
     for ctx_id in flood:
         case.new_flow(ctx_id, state=ref.ST_NC, omode=1, profile=2)
     for _ in range(9):
@@ -1170,6 +1277,7 @@ def main():
                                                       "tests", "cases"))
     parser.add_argument("names", nargs="*")
     args = parser.parse_args()
+    ref.check_known_answers()
     os.makedirs(args.out, exist_ok=True)
     for name in args.names or CASES:
         case = CASES[name]()

@@ -74,6 +74,36 @@ def crc8(data):
     return crc_bits(data, 8, 0xE0)
 
 
+# CRC-STATIC and CRC-DYNAMIC octets, numbered within each header
+IPV4_STATIC = (0, 1, 6, 7, 8, 9, 12, 13, 14, 15, 16, 17, 18, 19)
+IPV4_DYNAMIC = (2, 3, 4, 5, 10, 11)
+UDP_STATIC = (0, 1, 2, 3)
+UDP_DYNAMIC = (4, 5, 6, 7)
+RTP_STATIC = (0, 8, 9, 10, 11)
+RTP_DYNAMIC = (1, 2, 3, 4, 5, 6, 7)
+
+
+def uo_crc_input(header):
+    """The uncompressed header in the order that the CRC-3 and CRC-7 of UO packets take it."""
+    ip = header[0:20]
+    udp = header[20:28]
+    rtp = header[28:40]
+    static = [ip[index] for index in IPV4_STATIC] + [udp[index] for index in UDP_STATIC]
+    dynamic = [ip[index] for index in IPV4_DYNAMIC] + [udp[index] for index in UDP_DYNAMIC]
+    if rtp:
+        static += [rtp[index] for index in RTP_STATIC]
+        dynamic += [rtp[index] for index in RTP_DYNAMIC]
+    return bytes(static + dynamic)
+
+
+def uo_crc3(header):
+    return crc3(uo_crc_input(header))
+
+
+def uo_crc7(header):
+    return crc7(uo_crc_input(header))
+
+
 # W-LSB
 def wlsb_decode(reference, received, k, shift, width):
     if k == 0:
@@ -91,6 +121,12 @@ def ts_shift(k):
     return (1 << (k - 2)) - 1 if k >= 2 else 0
 
 
+def sn_shift(rtp, k):
+    if not rtp:
+        return -1
+    return 1 if k <= 4 else (1 << (k - 5)) - 1
+
+
 # CONTEXT LINE (context_t, most significant field first)
 CONTEXT_FIELDS = [
     ("reserved", 30), ("state", 2), ("rtp", 1), ("omode", 1),
@@ -101,8 +137,8 @@ CONTEXT_FIELDS = [
     ("rtp_pt", 7), ("sn", 16), ("ts", 32),
 ]
 
-# Fields that profile 0x0002 never reads; their value after an IR or a UO
-# packet of that profile is not defined, so the final check masks them.
+# Fields that profile 0x0002 never reads. An IR of that profile writes zero
+# into them, but the line leaves them undefined, so the final check masks them.
 RTP_ONLY_FIELDS = ("rtp_ssrc", "rtp_pad", "rtp_ext", "rtp_marker", "rtp_pt", "ts")
 
 
@@ -330,6 +366,9 @@ class Decompressor:
                 new.rtp_ssrc = int.from_bytes(data[position:position + 4], "big")
                 position += 4
             new.rtp = 1 if profile == 1 else 0
+            if profile == 2:
+                for name in RTP_ONLY_FIELDS:
+                    setattr(new, name, 0)
             if dynamic:
                 new.omode = self.cfg_omode
         elif (1 if profile == 1 else 0) != ctx.rtp:
@@ -447,7 +486,7 @@ class Decompressor:
             self._drop(ctx, ctx_id, result)
             return
         position = fields["base"]
-        sn = wlsb_decode(ctx.sn, fields["sn"], fields["k_sn"], -1, 16)
+        sn = wlsb_decode(ctx.sn, fields["sn"], fields["k_sn"], sn_shift(ctx.rtp, fields["k_sn"]), 16)
         ts = ctx.ts
         if ctx.rtp:
             ts = wlsb_decode(ctx.ts, fields["ts"], fields["k_ts"], ts_shift(fields["k_ts"]), 32)
@@ -465,7 +504,7 @@ class Decompressor:
         marker = fields["m"] if ctx.rtp else ctx.rtp_marker
         payload = declared_length - length
         header = build_header(ctx, sn, ts, ip_id, marker, udp_checksum, payload)
-        expected_crc = crc7(header) if result.ptype == PT_UOR2 else crc3(header)
+        expected_crc = uo_crc7(header) if result.ptype == PT_UOR2 else uo_crc3(header)
         if expected_crc != fields["crc"]:
             result.crc_failed = True
             if ctx.state == ST_FC and ctx.omode:
@@ -581,8 +620,8 @@ def _tail(flow):
 def uo_candidates(ctx, flow, payload_length):
     """Every UO encoding of the flow's header for the context's profile and IP-ID mode."""
     header = flow.header(payload_length)
-    crc3_value = crc3(header)
-    crc7_value = crc7(header)
+    crc3_value = uo_crc3(header)
+    crc7_value = uo_crc7(header)
     offset = (flow.ip_id - flow.sn) % 0x10000
     sn = flow.sn
     ts = flow.ts
@@ -695,9 +734,69 @@ def corrupt_crc(rng, header, decompressor, ctx, ctx_id, payload):
     raise RuntimeError("no failing corruption found")
 
 
+# KNOWN ANSWERS
+def crc_by_division(octets, exponents):
+    """Plain shift-left division by the polynomial given by its exponents, each
+    octet fed least significant bit first and the remainder read reversed."""
+    width = max(exponents)
+    divisor = sum(1 << exponent for exponent in exponents if exponent < width)
+    remainder = (1 << width) - 1
+    for octet in octets:
+        for bit in range(8):
+            top = (remainder >> (width - 1)) & 1
+            remainder = (remainder << 1) & ((1 << width) - 1)
+            if top ^ ((octet >> bit) & 1):
+                remainder ^= divisor
+    return int(format(remainder, "0%db" % width)[::-1], 2)
+
+
+CRC3_EXPONENTS = (0, 1, 3)
+CRC7_EXPONENTS = (0, 1, 2, 3, 6, 7)
+CRC8_EXPONENTS = (0, 1, 2, 8)
+
+# Two rebuilt headers, written out octet by octet, and the CRC-3 and CRC-7 of
+# each over its CRC-STATIC octets and then its CRC-DYNAMIC octets.
+KNOWN_HEADERS = (
+    (Context(rtp=1, ip_src=0xC0A80001, ip_dst=0x0A000002, ip_tos=0x10, ip_ttl=64, ip_id=0x1234, ip_df=1,
+             udp_src=0x1F90, udp_dst=0x1388, udp_csum_on=1, rtp_ssrc=0x11223344, rtp_pad=1, rtp_pt=0x60),
+     dict(sn=0x0102, ts=0xA0B0C0D0, ip_id=0x1234, marker=1, udp_checksum=0xBEEF, payload_length=20),
+     "4510003c 12344000 40115dc2 c0a80001 0a000002 1f901388 0028beef a0e00102 a0b0c0d0 11223344",
+     0x7, 0x64),
+    (Context(rtp=0, ip_src=0xC0A80001, ip_dst=0x0A000002, ip_tos=0x10, ip_ttl=64, ip_id=0x1234, ip_df=1,
+             udp_src=0x1F90, udp_dst=0x1388),
+     dict(sn=0x0102, ts=0, ip_id=0x1234, marker=0, udp_checksum=0, payload_length=5),
+     "45100021 12344000 40115ddd c0a80001 0a000002 1f901388 000d0000",
+     0x1, 0x40),
+)
+
+
+def check_known_answers():
+    # catalogue check values of CRC-3/ROHC, CRC-7/ROHC and CRC-8/ROHC
+    assert crc_by_division(b"123456789", CRC3_EXPONENTS) == crc3(b"123456789") == 0x6
+    assert crc_by_division(b"123456789", CRC7_EXPONENTS) == crc7(b"123456789") == 0x53
+    assert crc_by_division(b"123456789", CRC8_EXPONENTS) == crc8(b"123456789") == 0xD0
+    for ctx, fields, octets, crc3_value, crc7_value in KNOWN_HEADERS:
+        header = build_header(ctx, **fields)
+        assert header == bytes.fromhex(octets), header.hex()
+        ordered = (header[0:2] + header[6:10] + header[12:20] + header[20:24] + header[28:29] + header[36:40] +
+                   header[2:6] + header[10:12] + header[24:28] + header[29:36])
+        assert crc_by_division(ordered, CRC3_EXPONENTS) == uo_crc3(header) == crc3_value
+        assert crc_by_division(ordered, CRC7_EXPONENTS) == uo_crc7(header) == crc7_value
+        assert crc3(header) != crc3_value and crc7(header) != crc7_value
+
+    # SN interpretation intervals, as offsets from the context SN
+    for rtp, k, first, last in ((1, 4, -1, 14), (1, 6, -1, 62), (0, 4, 1, 16), (0, 5, 1, 32)):
+        for reference in (0x0000, 0x8000, 0xFFFF):
+            offsets = set()
+            for bits in range(1 << k):
+                offset = (wlsb_decode(reference, bits, k, sn_shift(rtp, k), 16) - reference) % 0x10000
+                offsets.add(offset - 0x10000 if offset >= 0x8000 else offset)
+            assert offsets == set(range(first, last + 1)), (rtp, k, reference)
+
+
 def self_test():
     rng = random.Random(1)
-    assert crc8(b"123456789") == crc_bits(b"123456789", 8, 0xE0)
+    check_known_answers()
     decompressor = Decompressor(cfg_omode=1)
     compressor = Compressor(rng)
     for profile in (1, 2):

@@ -43,20 +43,27 @@ The steps are:
   the context's profile, RND and ``udp_csum_on`` (``aswan_uo_parser``).
 - W-LSB is split in two. At issue the offset from the interval base is formed
   on the low six bits (``aswan_wlsb``), and in the next cycle it is added to
-  the full reference. The IP-ID with RND 0 is the context IP-ID plus one plus
-  both the SN and IP-ID offsets, because the IP-ID offset reference is the
-  context IP-ID minus the context SN.
+  the full reference. The SN offset is taken from the context SN itself, and
+  the one value that lies past the other end of the interval is moved there
+  (0 becomes 2^k for p = -1, 2^k - 1 becomes -1 for p = 1), so the profile
+  adds no adder. The IP-ID with RND 0 is the context IP-ID plus the SN step
+  and the IP-ID offset, because the IP-ID offset reference is the context
+  IP-ID minus the context SN.
 - The IPv4 checksum is an integer sum in the second cycle and an end-around
   fold in the third (``aswan_ip_checksum``). The IP-ID wraps modulo 2^16 and
   the checksum adds modulo 2^16 - 1, so the carry out of the IP-ID sum is
   taken back out through the fold's carry-in.
-- The CRC is linear, so it is split by when its input is ready: the octets
-  known at issue in the second cycle, the decoded octets and the checksum in
-  the third. The frame is always 40 octets, with zeros after a 28-octet
-  header, and the received CRC of a profile 0x0002 packet is moved forward
-  over those 96 zero bits instead. The CRC-3 polynomial divides the CRC-7
-  polynomial, so CRC-3 is a fixed linear function of the CRC-7 of the frame
-  and only one XOR tree is built.
+- The CRC runs over the CRC-STATIC octets and then the CRC-DYNAMIC octets.
+  It is linear, so it is split by when its input is ready: the octets known
+  at issue in the second cycle, the decoded octets and the checksum in the
+  third. The received CRC of a profile 0x0002 packet is moved forward over 56
+  zero bits, the RTP dynamic octets, so the dynamic octets give the same terms
+  in both profiles. Only the IPv4 and UDP static part depends on the profile,
+  by the 40 bits of the RTP static octets, and it is formed in the second
+  cycle. The CRC-3 polynomial divides the CRC-7 polynomial, so CRC-3 is a
+  fixed linear function of the CRC-7 and only CRC-7 trees are built. The
+  constant of that function depends on the frame length, so the expected
+  CRC-3 of profile 0x0002 has bit 0 inverted.
 
 Waiting jobs and IR headers
 ---------------------------

@@ -809,7 +809,7 @@ bits are the received bits. With k = 0 the value is v.
      - p
    * - SN (16 bits)
      - context SN
-     - -1
+     - 1 for profile 0x0001, -1 for profile 0x0002
    * - TS (32 bits, unscaled)
      - context TS
      - 2^(k-2) - 1
@@ -825,7 +825,11 @@ CRC-8 (1 + x + x^2 + x^8) all start from all ones and take each octet least
 significant bit first. For each bit b, f = crc[0] xor b, crc is shifted right
 by one, and if f is set crc is XORed with 0x6, 0x79 or 0xE0. CRC-8 covers the
 whole IR or IR-DYN header with its CRC octet taken as zero. CRC-3 and CRC-7
-cover the rebuilt uncompressed header, 40 or 28 octets, in transmission order.
+cover the rebuilt uncompressed header, 40 or 28 octets, with its CRC-STATIC
+octets first and its CRC-DYNAMIC octets after them (RFC 3095, section 5.9.2).
+With octets numbered within each header, the order is IPv4 0-1, 6-9, 12-19,
+UDP 0-3, RTP 0, 8-11, then IPv4 2-5, 10-11, UDP 4-7, RTP 1-7. Profile 0x0002
+has no RTP octets.
 
 States and feedback
 ~~~~~~~~~~~~~~~~~~~

@@ -198,18 +198,25 @@ module aswan_decoder
   );
 
   // W-LSB OFFSETS
-  // Each value is its interval base plus the offset. The bases are the
-  // context SN + 1, the context TS - p, and the IP-ID offset (context IP-ID
-  // - context SN), so the decoded IP-ID is context IP-ID + 1 + both offsets.
-  logic [5:0] sn_base;
+  // TS and the IP-ID offset are their interval base plus the offset. The
+  // bases are the context TS - p and the IP-ID offset (context IP-ID -
+  // context SN), so the decoded IP-ID is the decoded SN plus the decoded
+  // offset. The SN step is the received bits minus the context SN, modulo
+  // 2^k, except for the one value that wraps to the other end of the
+  // interval: with p = -1 (profile 0x0002) a step of 0 is 2^k, and with
+  // p = 1 (profile 0x0001, 4 and 6 SN bits) a step of 2^k - 1 is -1. This
+  // keeps the profile out of the adders on the SN and IP-ID paths.
+  logic [5:0] sn_mask;
   logic [5:0] ts_shift;
   logic [5:0] ts_base;
   logic [5:0] ipid_base;
   logic [5:0] sn_offset;
   logic [5:0] ts_offset;
   logic [5:0] ipid_offset;
+  logic       sn_wraps;
+  logic [7:0] sn_wrapped;   // step of the wrapping value
 
-  assign sn_base = in_line.sn[5:0] + 6'd1;
+  assign sn_mask = ~(6'h3F << sn_width);
   assign ts_shift = (ts_width == 3'd6) ? 6'd15 : ((ts_width == 3'd5) ? 6'd7 : 6'd0);
   assign ts_base = in_line.ts[5:0] - ts_shift;
   assign ipid_base = in_line.ip_id[5:0] - in_line.sn[5:0];
@@ -217,7 +224,7 @@ module aswan_decoder
   aswan_wlsb u_wlsb_sn (
     .bits   (sn_bits),
     .width  (sn_width),
-    .base   (sn_base),
+    .base   (in_line.sn[5:0]),
     .offset (sn_offset)
   );
 
@@ -235,19 +242,23 @@ module aswan_decoder
     .offset (ipid_offset)
   );
 
-  logic [6:0]  sn_step;
+  assign sn_wraps = (sn_offset == (in_line.rtp ? sn_mask : 6'd0));
+  assign sn_wrapped = in_line.rtp ? 8'hFF : (8'd1 << sn_width);
+
+  // The SN and IP-ID steps are signed, -1 to 95.
+  logic [7:0]  sn_step;
   logic [6:0]  ts_step;
-  logic [6:0]  ipid_step;
+  logic [7:0]  ipid_step;
   logic        ip_direct;
   logic [15:0] ip_operand;
 
-  assign sn_step = in_ir ? 7'd0 : {1'b0, sn_offset} + 7'd1;
+  assign sn_step = in_ir ? 8'd0 : (sn_wraps ? sn_wrapped : {2'b00, sn_offset});
   assign ts_step = in_ir ? 7'd0 : {1'b0, ts_offset} - {1'b0, ts_shift};
-  assign ipid_step = {1'b0, sn_offset} + {1'b0, ipid_offset} + 7'd1;
+  assign ipid_step = sn_wraps ? (sn_wrapped + {2'b00, ipid_offset}) : ({2'b00, sn_offset} + {2'b00, ipid_offset});
   assign ip_direct = in_ir || in_line.ip_rnd;
 
   always_comb begin
-    ip_operand = {9'd0, ipid_step};
+    ip_operand = {{8{ipid_step[7]}}, ipid_step};
     if (in_line.ip_rnd) begin
       ip_operand = uo_ipid_field;
     end
@@ -321,8 +332,11 @@ module aswan_decoder
   assign nack_valid = mode_o && ((kind == KIND_DROP) ? (!in_fc && (in_ir || !bad_type)) : ((kind == KIND_FAIL) || in_fc));
 
   // EXPECTED CRC
-  // The frame is always 40 octets, the 28-octet header followed by zeros for
-  // profile 0x0002, so the received CRC is moved forward over 96 zero bits.
+  // A profile 0x0002 header is 28 octets. Its received CRC is moved forward
+  // over 56 zero bits, the RTP dynamic octets that end the 40-octet frame, so
+  // that its dynamic octets line up with those of profile 0x0001. The CRC-3
+  // taken from the CRC-7 below then differs in bit 0, because the all-ones
+  // start leaves a term that depends on the frame length.
   logic [6:0] crc7_moved;
   logic [2:0] crc3_moved;
   logic [6:0] crc_expected;
@@ -330,7 +344,7 @@ module aswan_decoder
   aswan_crc_zero #(
     .WIDTH     (7),
     .POLY      (7'h79),
-    .ZERO_BITS (96)
+    .ZERO_BITS (56)
   ) u_crc7_move (
     .crc_in  (uo_crc_field),
     .crc_out (crc7_moved)
@@ -339,7 +353,7 @@ module aswan_decoder
   aswan_crc_zero #(
     .WIDTH     (3),
     .POLY      (3'h6),
-    .ZERO_BITS (96)
+    .ZERO_BITS (56)
   ) u_crc3_move (
     .crc_in  (uo_crc_field[2:0]),
     .crc_out (crc3_moved)
@@ -349,7 +363,7 @@ module aswan_decoder
     if (uo_crc7) begin
       crc_expected = in_line.rtp ? uo_crc_field : crc7_moved;
     end else begin
-      crc_expected = {4'd0, in_line.rtp ? uo_crc_field[2:0] : crc3_moved};
+      crc_expected = {4'd0, in_line.rtp ? uo_crc_field[2:0] : (crc3_moved ^ 3'b001)};
     end
   end
 
@@ -365,7 +379,7 @@ module aswan_decoder
   logic        nack_static_q;
   logic        crc7_q;
   logic [6:0]  crc_expected_q;
-  logic [6:0]  sn_step_q;
+  logic [7:0]  sn_step_q;
   logic [6:0]  ts_step_q;
   logic        ip_direct_q;
   logic [15:0] ip_operand_q;
@@ -444,7 +458,7 @@ module aswan_decoder
 
   always_ff @(posedge clk) begin
     if (s1_valid) begin
-      sn_new_q <= line_q.sn + {9'd0, sn_step_q};
+      sn_new_q <= line_q.sn + {{8{sn_step_q[7]}}, sn_step_q};
       ts_new_q <= line_q.ts + {{25{ts_step_q[6]}}, ts_step_q};
       ip_new_q <= ip_sum[15:0];
       udp_length_q <= total_length_q - 12'd20;
@@ -488,17 +502,28 @@ module aswan_decoder
   );
 
   // HEADER CRC
-  // The CRC is linear in the frame, so it is split by when each part is
-  // ready: the fields loaded at issue during the second cycle, the decoded
-  // fields and the checksum in the third. The frame is always 40 octets, the
-  // RTP octets being zero for profile 0x0002. The CRC-3 polynomial divides
-  // the CRC-7 one, so the CRC-3 of the frame is a fixed linear function of
-  // its CRC-7.
-  // decoded octets: IP-ID 4-5, UDP length 24-25, SN and TS 30-35
-  localparam logic [319:0] OCTETS_DECODED = {32'd0, 48'hFFFF_FFFF_FFFF, 32'd0, 16'hFFFF, 144'd0, 16'hFFFF, 32'd0};
-  localparam logic [319:0] OCTETS_CHECKSUM = {224'd0, 16'hFFFF, 80'd0};
-  localparam logic [319:0] OCTETS_AT_ISSUE = ~(OCTETS_DECODED | OCTETS_CHECKSUM);
+  // The CRC runs over the CRC-STATIC octets of the rebuilt header and then
+  // its CRC-DYNAMIC octets (RFC 3095, section 5.9.2). It is linear, so it is
+  // split by when each part is ready: the octets loaded at issue during the
+  // second cycle, the decoded octets and the checksum in the third. The RTP
+  // octets are zero for profile 0x0002, whose IPv4 and UDP static octets
+  // lack the 40 bits of RTP static octets behind them. Their part is formed
+  // for profile 0x0002 and moved forward over those 40 bits for profile
+  // 0x0001. The CRC-3 polynomial divides the CRC-7 one, so the CRC-3 of the
+  // frame is a fixed linear function of its CRC-7.
+  logic [143:0] crc_static;     // IPv4 0-1, 6-9, 12-19, UDP 0-3
+  logic [175:0] crc_rest;       // RTP 0, 8-11, then IPv4 2-5, 10-11, UDP 4-7, RTP 1-7
 
+  assign crc_static = {header[191:160], header[159:96], header[79:48], header[15:0]};
+  assign crc_rest = {header[287:232], header[223:192], header[95:80], header[47:16], header[319:288], header[231:224]};
+
+  // decoded octets of crc_rest: IP-ID 7-8, UDP length 11-12, SN and TS 16-21
+  localparam logic [175:0] OCTETS_DECODED = {48'hFFFF_FFFF_FFFF, 24'd0, 16'hFFFF, 16'd0, 16'hFFFF, 56'd0};
+  localparam logic [175:0] OCTETS_CHECKSUM = {88'd0, 16'hFFFF, 72'd0};
+  localparam logic [175:0] OCTETS_AT_ISSUE = ~(OCTETS_DECODED | OCTETS_CHECKSUM);
+
+  logic [6:0] crc7_static;
+  logic [6:0] crc7_static_moved;
   logic [6:0] crc7_issue;
   logic [6:0] crc7_issue_q;
   logic [6:0] crc7_decoded;
@@ -511,28 +536,48 @@ module aswan_decoder
   aswan_crc_parallel #(
     .WIDTH     (7),
     .POLY      (7'h79),
-    .DATA_BITS (320),
+    .DATA_BITS (144),
+    .ZERO_BITS (136)
+  ) u_crc7_static (
+    .crc_in  (7'h7F),
+    .data    (crc_static),
+    .crc_out (crc7_static)
+  );
+
+  aswan_crc_zero #(
+    .WIDTH     (7),
+    .POLY      (7'h79),
+    .ZERO_BITS (40)
+  ) u_crc7_static_move (
+    .crc_in  (crc7_static),
+    .crc_out (crc7_static_moved)
+  );
+
+  aswan_crc_parallel #(
+    .WIDTH     (7),
+    .POLY      (7'h79),
+    .DATA_BITS (176),
     .USED_BITS (OCTETS_AT_ISSUE)
   ) u_crc7_issue (
-    .crc_in  (7'h7F),
-    .data    (header),
+    .crc_in  (7'h00),
+    .data    (crc_rest),
     .crc_out (crc7_issue)
   );
 
   always_ff @(posedge clk) begin
     if (s1_valid) begin
-      crc7_issue_q <= crc7_issue;
+      crc7_issue_q <= (line_q.rtp ? crc7_static_moved : crc7_static) ^ crc7_issue;
     end
   end
 
   aswan_crc_parallel #(
     .WIDTH     (7),
     .POLY      (7'h79),
-    .DATA_BITS (320),
+    .DATA_BITS (176),
     .USED_BITS (OCTETS_DECODED)
   ) u_crc7_decoded (
     .crc_in  (7'h00),
-    .data    (header),
+    .data    (crc_rest),
     .crc_out (crc7_decoded)
   );
 
@@ -540,7 +585,7 @@ module aswan_decoder
     .WIDTH     (7),
     .POLY      (7'h79),
     .DATA_BITS (16),
-    .ZERO_BITS (224)
+    .ZERO_BITS (88)
   ) u_crc7_checksum (
     .crc_in  (7'h00),
     .data    ({checksum[7:0], checksum[15:8]}),

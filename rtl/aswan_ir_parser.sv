@@ -276,6 +276,13 @@ module aswan_ir_parser
       line_new.udp_src = {octet[13], octet[14]};
       line_new.udp_dst = {octet[15], octet[16]};
       line_new.rtp_ssrc = rtp ? {octet[17], octet[18], octet[19], octet[20]} : 32'd0;
+      if (!rtp) begin
+        line_new.rtp_pad = 1'b0;
+        line_new.rtp_ext = 1'b0;
+        line_new.rtp_marker = 1'b0;
+        line_new.rtp_pt = 7'd0;
+        line_new.ts = 32'd0;
+      end
     end
     if (dynamic && !dynamic_only) begin
       line_new.omode = cfg_omode;

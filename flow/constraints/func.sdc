@@ -55,8 +55,9 @@ set_output_delay {*}$fabric -min 0.0 [get_ports -filter "direction == output" ah
 set_input_delay {*}$core 0.0 [get_ports {core_rst_n por_rst_n}]
 set_input_delay {*}$fabric 0.0 [get_ports fabric_rst_n]
 
-# The resets assert asynchronously and are released through synchronizers,
-# so each port is bounded to one core period instead of a budget.
+# por_rst_n and fabric_rst_n assert asynchronously and core_rst_n is sampled
+# by the core reset synchronizer. Every reset is released through a
+# synchronizer, so each port is bounded to one core period instead of a budget.
 set_max_delay -ignore_clock_latency 8.333 -from [get_ports {core_rst_n por_rst_n fabric_rst_n}]
 
 # A reset that is asynchronous to its clock has no hold relation.

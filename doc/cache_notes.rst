@@ -203,9 +203,9 @@ is not repeated.
 Core reset
 ----------
 
-Only ``por_n`` clears the port state. The port samples the core reset through
-a two-flop synchronizer, so it reacts two or three cycles after
-``core_req_n`` falls. From then on:
+Only ``por_n`` clears the port state. The run reset asserts at a ``core_clk``
+edge, and the port stops loading from the core at that same edge, when the
+core's registers are cleared. From then on:
 
 - ARVALID and AWVALID stay high until accepted, and no new burst starts (a
   fill request not yet presented is dropped with the rest of the core),
@@ -214,8 +214,7 @@ a two-flop synchronizer, so it reacts two or three cycles after
 - R and B are accepted and dropped (``rready`` and ``bready`` high),
 - ``axi_idle`` rises one cycle after nothing is in flight.
 
-In the two or three cycles before the port reacts, ``rready`` can still be
-low. The line in DRAM of a write-back cut by the reset is a mix of old and new
+The line in DRAM of a write-back cut by the reset is a mix of old and new
 words, which is one more context lost by the reset.
 
 Flush

@@ -24,18 +24,23 @@ synchronizer in ``aswan_reset_ctrl``, which gives three core-domain resets:
    * - ``por_sync_n``
      - ``por_rst_n``
      - AXI port state, packet-open flags
-   * - ``core_req_n``
-     - ``por_rst_n`` or ``core_rst_n``
-     - tells the AXI port to hold every VALID until accepted and then drain
    * - ``core_run_n``
-     - ``core_req_n``, and held until ``axi_idle``
-     - every other core register
+     - ``core_rst_n`` sampled at a ``core_clk`` edge, held until ``axi_idle``;
+       ``por_rst_n`` at once
+     - every other core register, and stops the AXI port's loads at the same
+       edge
 
-``fabric_sync_n`` is ``fabric_rst_n`` released in the fabric domain. In
-``test_mode`` the synchronizers are bypassed so that scan controls every reset.
+``core_run_n`` is the second flop of a two-flop synchronizer whose input is
+``core_rst_n``, so it asserts and releases at a ``core_clk`` edge and only
+``por_rst_n`` clears it asynchronously. Every path from it, through the reset
+pins of the core registers and into the AXI port's enables, is a timed path.
+``core_req_n`` is the same signal. ``fabric_sync_n`` is ``fabric_rst_n``
+released in the fabric domain. In ``test_mode`` the synchronizers are bypassed
+so that scan controls every reset.
 
-A reset of the fabric domain alone clears the AHB slave and the core half of
-the bridge through a synchronized copy; the core keeps running with its
+A reset of the fabric domain alone clears the AHB slave, and the core half
+of the bridge through a copy sampled at a ``core_clk`` edge, which also blocks
+register writes at that edge; the core keeps running with its
 registers as they were. A reset of the core alone leaves both halves of the
 bridge running: the core half answers every access with ERROR while
 ``core_run_n`` is low, and the fabric half answers ERROR at once while its
@@ -43,7 +48,8 @@ synchronized copy of ``core_run_n`` shows the core in reset. Clearing the
 toggles on a core reset would race with the fabric taking an acknowledge.
 An access that the core half performs in the first two cycles after
 ``core_run_n`` falls still completes OKAY (a read returns reset values, a
-write is lost), and one in the first three fabric cycles after
+write to ``CTRL`` or ``CONTEXT_BASE`` takes effect and any other write is
+lost), and one in the first three fabric cycles after
 ``core_run_n`` rises still gets ERROR.
 
 Minimum lengths: ``por_rst_n`` and ``core_rst_n`` 8 ``core_clk`` cycles,

@@ -2,7 +2,7 @@
 SIGNOFF_CONFIG := signoff/aswan_rohcd.toml
 NUM_CORES ?= 8
 
-.PHONY: all check check-function check-flow bench mutants model model-faults xcheck ci signoff early
+.PHONY: all check check-function check-flow bench mutants model model-faults xcheck resetphase resetphase-fails ci signoff early
 
 all: place
 
@@ -15,6 +15,18 @@ mutants:
 
 xcheck:
 	tests/xcheck.sh
+
+resetphase:
+	tests/resetphase.sh
+
+# The run reset cleared asynchronously through the core reset synchronizer must
+# fail both the simulation and the structure check.
+resetphase-fails:
+	mkdir -p build
+	! tests/resetphase.sh -b build/resetphase-fails \
+	  -s rtl/aswan_reset_ctrl.sv=tests/cases/resetphase_async_run.sv > build/resetphase-fails.log 2>&1
+	grep -m 1 '^RESETPHASE FAIL run reset phase: ' build/resetphase-fails.log
+	grep '^RESETPHASE STRUCTURE FAIL' build/resetphase-fails.log
 
 # PROTOCOL MODELS (outside CI)
 model:
@@ -73,7 +85,7 @@ CI_ODB = $(STITCHED_ODB)
 check:
 	$(MAKE) --no-print-directory -j 2 check-function check-flow
 
-check-function: mutants xcheck
+check-function: mutants xcheck resetphase resetphase-fails
 
 check-flow: stitch
 	$(MAKE) --no-print-directory early EARLY_ODB=$(CI_ODB)

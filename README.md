@@ -115,7 +115,7 @@ In the release 1.2, 1.3 and 1.4 runs every read-back passed (`build/views/report
 | `rtl/` | SystemVerilog, one module per file; top `aswan_rohcd` |
 | `tb/` | self-checking top-level bench and its bus models |
 | `model/` | Python reference model and case generator, Murphi models of the cache protocol |
-| `tests/` | generated stimulus and expected results (`cases/`), test inputs of the project's checks, the scan flush bench (`scan/`) and the four-state run (`xcheck/`) |
+| `tests/` | generated stimulus and expected results (`cases/`), test inputs of the project's checks, the scan flush bench (`scan/`), the four-state run (`xcheck/`) and the reset-phase run (`resetphase/`) |
 | `flow/` | constraints by mode, ORFS synthesis settings, the project's OpenROAD stages and their make rules |
 | `scripts/` | floorplan, scan, spare, decap, utilization and current-density checks, fill, feed points, layout pictures |
 | `signoff/` | sign-off configuration, locked limits and open items |
@@ -136,7 +136,8 @@ The test command, which CI runs through `.ci/run`:
     make check
 
 It runs two branches side by side: the sign-off's lock, design, bench,
-coverage and mutant checks with the four-state run, and the flow through
+coverage and mutant checks with the four-state run and the reset-phase run
+(also seen to fail on a run reset cleared asynchronously), and the flow through
 placement, spares and scan stitching with the sign-off's early checks, the
 floorplan checker (also seen to fail on a moved pin and macro) and the scan
 chain checker on the stitched database.

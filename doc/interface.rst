@@ -938,10 +938,11 @@ Resets at the ports
 
 No port accepts a transfer while the logic behind it is in reset.
 
-The core samples ``core_rst_n`` through a two-flop synchronizer and takes the
-reset at the second rising ``core_clk`` edge after the fall (the third if the
-first stage goes metastable). Up to and including that edge every port works
-as usual. The outputs named below fall right after it, so the neighbours and
+The core samples ``core_rst_n`` through a two-flop synchronizer and one more
+flop, and takes the reset at the third rising ``core_clk`` edge after the fall
+(the fourth if the first stage goes metastable). The AXI port loads no new
+burst at that edge, and up to and including it every other port works as
+usual. The outputs named below fall right after it, so the neighbours and
 the block's own packet-open flags see them fall at the same edge.
 
 .. list-table::
@@ -1037,11 +1038,11 @@ cases of the design review.
      - The rest of the input packet is discarded, and the output packet is
        closed with an error beat (S5).
    * - an AHB access during a core reset
-     - ERROR with no effect for every address phase sampled from the fifth
+     - ERROR with no effect for every address phase sampled from the sixth
        rising ``fabric_clk`` edge after ``core_rst_n`` falls to the second
        after it rises. The core takes the reset as in Resets at the ports and
-       leaves it at the second ``core_clk`` edge after ``core_rst_n`` rises
-       (the third if the synchronizer goes metastable), or two edges after
+       leaves it at the third ``core_clk`` edge after ``core_rst_n`` rises
+       (the fourth if the synchronizer goes metastable), or three edges after
        the AXI drain ends if that is later, and accesses from the fourth
        ``fabric_clk`` edge after that complete normally. Between these edges
        either outcome is correct. An access that the core performs in the

@@ -404,9 +404,10 @@ Reset of one domain alone
 
 A core reset (``core_rst_n`` alone) in mid-traffic goes through these steps:
 
-1. The core takes the reset at the second rising ``core_clk`` edge after
-   ``core_rst_n`` falls (the third if the synchronizer goes metastable), and
-   works as usual up to that edge. Right after it ``s_axis_tready``,
+1. The core takes the reset at the third rising ``core_clk`` edge after
+   ``core_rst_n`` falls (the fourth if the synchronizer goes metastable), and
+   works as usual up to that edge, except that the AXI port loads no new
+   burst at it. Right after it ``s_axis_tready``,
    ``m_axis_tvalid`` and ``fb_valid`` fall, and every core register except
    ``CTRL`` and ``CONTEXT_BASE`` takes its reset value. Cached contexts,
    pending packets and queued feedback records are lost, and the flows

@@ -53,9 +53,10 @@ module aswan_regbank_core
   // The bridge half is cleared by the fabric reset only. A core reset leaves
   // the handshake running and answers every access with an error instead,
   // so neither side can see a stale toggle afterwards. The fabric reset is
-  // sampled as data, so it clears the bridge and stops register writes at
-  // the same core_clk edge.
+  // sampled as data and clears the bridge at a core_clk edge. Register writes
+  // stop one edge earlier, so a write is never taken at that edge.
   logic bridge_sync_n;
+  logic bridge_run_q;
   logic bridge_rst_n;
 
   aswan_sync #(
@@ -67,7 +68,11 @@ module aswan_regbank_core
     .q     (bridge_sync_n)
   );
 
-  assign bridge_rst_n = test_mode ? fabric_sync_n : bridge_sync_n;
+  always_ff @(posedge clk) begin
+    bridge_run_q <= bridge_sync_n;
+  end
+
+  assign bridge_rst_n = test_mode ? fabric_sync_n : bridge_run_q;
 
   // CROSSINGS
   // The bridge sees the run state two cycles late, so an access in the first
@@ -154,7 +159,8 @@ module aswan_regbank_core
   assign select_bist_addr = (word[9:4] == 6'd1) & (index < 4'(MACROS));
   assign select_count = (word[9:4] == 6'd2) & (index < 4'(EV_COUNT));
   assign mapped = aligned & (select_id | select_ctrl | select_command | select_status | select_context_base | select_bist_fail | select_bist_addr | select_count);
-  assign register_write = command_valid & command_write & mapped & core_running & bridge_rst_n;
+  assign register_write = command_valid & command_write & mapped & core_running & bridge_rst_n
+                        & (test_mode | bridge_sync_n);
 
   // Data bits 4 to 2 are reserved in every register.
   logic unused_wdata;

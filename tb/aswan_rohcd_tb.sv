@@ -588,7 +588,7 @@ module aswan_rohcd_tb;
   end
 
   always @(posedge core_clk) begin
-    if (checking && reset_cycles >= 2) begin
+    if (checking && reset_cycles >= 3) begin
       if (s_axis_tready) begin
         fail("s_axis_tready high during a core reset");
       end
@@ -971,10 +971,11 @@ module aswan_rohcd_tb;
     end
   endtask
 
-  // core_rst_n is sampled by a two-flop synchronizer, so the core takes the reset at the second
-  // rising core_clk edge after the fall and hands over beats until then. por_rst_n acts at once.
+  // core_rst_n is sampled by a two-flop synchronizer and one more flop, so the core takes the reset
+  // at the third rising core_clk edge after the fall and hands over beats until then. por_rst_n acts
+  // at once.
   task automatic core_reset_edge();
-    repeat (2) @(posedge core_clk);
+    repeat (3) @(posedge core_clk);
     @(negedge core_clk);
     if (por_rst_n) begin
       core_reset_asserted();

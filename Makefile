@@ -52,7 +52,7 @@ OWN_CHECKS := antenna-gds utilization-check utilization-check-fails \
 	spares-check spares-check-fails decap-check decap-check-fails \
 	scan-check scan-check-fails scan-flush scan-flush-fails xcheck \
 	floorplan-check floorplan-check-fails current-density-fails views-readback-fails \
-	antenna-screen-cases
+	antenna-screen-cases resetphase resetphase-fails
 OWN_CHECK = if $(MAKE) --no-print-directory $(1) SCAN_CHECK_ODB=$(FINAL_ODB) FLOORPLAN_ODB=$(FINAL_ODB) \
 	  SPARES_CHECK_ODB=$(FINAL_ODB) DECAP_CHECK_ODB=$(FINAL_ODB) > build/own-$(1).log 2>&1; \
 	then echo "PASS $(1)" >> build/signoff-own.txt; \

@@ -3,7 +3,7 @@
 Each case is a list of 64-bit records read with $readmemh. A record starts
 with a word whose top octet gives its kind:
 
-  0x01 packet   w0 {kind, flags, gap[15:0], 7'b0, tuser[24:0]}
+  0x01 packet   w0 {kind, flags, gap[15:0], spacing[6:0], tuser[24:0]}
                 w1 {actual length[15:0], output length[15:0], feedback[31:0]}
                 w2 {outcome, feedback present, compressed length, header length, events[15:0], 16'b0}
                 then the input octets, then the rebuilt header octets (8 a word, octet 0 in [7:0])
@@ -12,8 +12,10 @@ with a word whose top octet gives its kind:
   0x04 command  w0 {kind, opcode, argument[15:0], argument[31:0]}
   0xFF end
 
-Outcome 0 is no output, 1 an output packet, 2 an output packet flagged with a
-length error, for which only the header and the flag are checked.
+The gap is the number of idle cycles before the first beat, and the spacing
+the number before each later beat. Outcome 0 is no output, 1 an output packet,
+2 an output packet flagged with a length error, for which only the header and
+the flag are checked.
 """
 
 import argparse
@@ -44,17 +46,19 @@ CMD_M_HOLD = 0x03        # m_axis_tready low for a32 cycles
 CMD_FB_HOLD = 0x04       # fb_ready low for a32 cycles, 0 releases
 CMD_DRAM_HOLD = 0x05     # a16 1 holds, 0 releases read data of ID a32
 CMD_DRAM_LATENCY = 0x06  # a16 minimum, a32 maximum response latency
-CMD_DRAM_ERROR = 0x07    # a16 1 read SLVERR, 2 write SLVERR, 0 none, for ID a32
+CMD_DRAM_ERROR = 0x07    # a16 1 read SLVERR, 2 write SLVERR, 3 SLVERR on every R beat, 4 read DECERR, 0 none, ID a32
 CMD_FLUSH = 0x08         # write back every dirty line, then final records follow
 CMD_CTRL = 0x09          # CTRL register value a32
 CMD_SOURCE = 0x0A        # a16 percent of input cycles left idle
 CMD_SINK = 0x0B          # a16 m_axis_tready percent, a32 fb_ready percent
 CMD_COUNTERS = 0x0C      # a32 mask of event counters compared with the model
 CMD_RESET = 0x0D         # a16 resets (1 core, 2 fabric, 4 power-on), a32 trigger
-CMD_BASE = 0x0E          # CONTEXT_BASE a32
-CMD_BIST = 0x0F          # a16 1 pass from idle, 2 refused now, 3 refused with records queued
+CMD_BASE = 0x0E          # CONTEXT_BASE a32; a16 1 writes it with the ingress closed and the block idle
+CMD_BIST = 0x0F          # a16 1 pass from idle, 2 refused now, 3 refused with records queued,
+                         # 4 second start a32 cycles after the first
 CMD_LOSSY_FEEDBACK = 0x10  # a16 1 lets records be lost to a full queue
-CMD_AXI_ERRORS = 0x11    # at least a32 AXI error events since the last counter check
+CMD_AXI_ERRORS = 0x11    # at least a32 AXI error events since the last counter check; a16 1: exactly one
+                         # for each burst answered with an error, and at least a32 such bursts
 CMD_MARK = 0x12          # a32 printed as a section number
 CMD_INTERLEAVE = 0x13    # a16 1 lets read data of different IDs interleave
 CMD_NO_MISSES = 0x14     # no miss since the last counter check
@@ -63,6 +67,9 @@ CMD_MAX_PENDING = 0x16   # at most a32 outputs still expected
 CMD_MISS_PAIR = 0x17     # a16 0 notes the hit and miss counters, 1 checks the pair since, a32 1 if its first misses
 CMD_EXACT_LATENCY = 0x18  # a16 1: every measured packet takes exactly a32 cycles, 0 ends the check
 CMD_IDLE_PROBE = 0x19    # a16 1 holds the next packet's last beat, 2 closes the ingress, reads STATUS, sends the beat at a32
+CMD_DRAM_STEADY = 0x1A   # a16 1: every ready high, no gaps, B a32 cycles after the last W beat; 0 random again
+CMD_REOPEN = 0x1B        # after a core reset software writes CONTEXT_BASE and CTRL again as they were,
+                         # a32 cycles after the registers answer
 
 # RESET TRIGGERS (a32[31:24]); a32[15:0] is the point, a32[23:16] extra cycles of length
 TRIGGER_CYCLES = 0
@@ -150,7 +157,7 @@ class Case:
 
     def packet(self, ctx_id, payload=None, kind="auto", crc_fail=False, gap=0, measure=False, length_delta=0,
                sn_jump=1, ts_step=None, prefer=None, raw=None, out_length=None, ttl_change=False, uo_only=False,
-               cache_events=0):
+               cache_events=0, spacing=0):
         flow = self.flows.get(ctx_id)
         ctx = self.ctx[ctx_id]
         # A fill that ends in an AXI error leaves a line of zeros, and packets that are
@@ -206,7 +213,8 @@ class Case:
         if result.feedback is not None:
             self.records += 1
         tuser = ((declared & 0x7FF) << 14) | ctx_id
-        self.words.append((REC_PACKET << 56) | (flags << 48) | ((gap & 0xFFFF) << 32) | tuser)
+        self.words.append((REC_PACKET << 56) | (flags << 48) | ((gap & 0xFFFF) << 32) | ((spacing & 0x7F) << 25) |
+                          tuser)
         self.words.append((len(data) << 48) | (out_length_total << 32) | feedback)
         events = (result.events | cache_events) & 0xFFFF
         self.words.append((outcome << 56) | ((1 if result.feedback is not None else 0) << 48) |
@@ -608,6 +616,7 @@ def case_misses():
         case.cmd(CMD_MISS_PAIR, 1, 1)
     case.cmd(CMD_SYNC)
     case.cmd(CMD_COUNTERS, 0, CHECKED_EVENTS)
+    phase_replay_before_cell(case)
     case.final()
     return case
 
@@ -784,6 +793,8 @@ def case_errors():
         for step in range(8):
             case.packet(ctx_id, payload=case.payload(rng.choice((10, 11))), ts_step=0, uo_only=True)
     case.cmd(CMD_SYNC)
+    phase_two_errors_one_cycle(case)
+    phase_lost_line_hits(case)
     case.final([ctx_id for ctx_id in case.ctx])
     return case
 
@@ -900,6 +911,7 @@ def case_resets_traffic():
     traffic(case, ids, 40)
     case.cmd(CMD_SYNC)
     case.cmd(CMD_COUNTERS, 0, CHECKED_EVENTS)
+    phase_reset_reopen(case)
     case.final()
     return case
 
@@ -1107,6 +1119,7 @@ def case_bist():
         case.packet(probe, kind="IR", payload=case.payload(rng.randint(0, 8)))
         case.cmd(CMD_IDLE_PROBE, 2, offset)
     case.cmd(CMD_COUNTERS, 0, CHECKED_EVENTS)
+    phase_second_bist_start(case)
     case.final()
     return case
 
@@ -1146,8 +1159,186 @@ def case_random(seed):
             case.cmd(CMD_M_HOLD, 0, rng.randint(50, 400))
     case.cmd(CMD_SYNC)
     case.cmd(CMD_COUNTERS, 0, CHECKED_EVENTS)
+    phase_release_queue(case)
     case.final()
     return case
+
+
+# PHASES ADDED TO THE CASES
+def free_sets(case, count, avoid=()):
+    used = {set_of(ctx_id) for ctx_id in list(case.ctx) + list(case.poisoned) + list(avoid)}
+    sets = [cache_set for cache_set in range(256) if cache_set not in used]
+    assert len(sets) >= count, len(sets)
+    return sets[:count]
+
+
+def job_mix_payload(case):
+    if case.rng.random() < 0.05:
+        return case.payload(case.rng.randint(200, 2000))
+    return case.payload(case.rng.randint(0, 16))
+
+
+def phase_release_queue(case):
+    """One flow of profile 0x0001 sent back to back with IR and IR-DYN packets among its UO
+    packets, with the output ready in half the cycles, then 24 flows in runs of one flow. A
+    lookup that waits for an earlier update of its line lets a third job reach the decoder
+    after hold rises."""
+    rng = case.rng
+    case.cmd(CMD_SYNC)
+    case.cmd(CMD_SOURCE, 0)
+    case.cmd(CMD_SINK, 50, 100)
+    single = distinct_ids(rng, 1, avoid=list(case.ctx))
+    many = distinct_ids(rng, 24, avoid=list(case.ctx) + single)
+    for ctx_id in single + many:
+        case.new_flow(ctx_id, profile=1, state=ref.ST_FC)
+    for mark, ids, count in ((1, single, 1500), (2, many, 2000)):
+        case.cmd(CMD_MARK, 0, mark)
+        sent = 0
+        while sent < count:
+            ctx_id = rng.choice(ids)
+            for _ in range(rng.randint(8, 24)):
+                pick = rng.random()
+                kind = "IR" if pick < 0.2 else "IRDYN" if pick < 0.4 else "auto"
+                case.packet(ctx_id, kind=kind, payload=job_mix_payload(case))
+                sent += 1
+        case.cmd(CMD_SYNC)
+        case.cmd(CMD_COUNTERS, 0, CHECKED_EVENTS)
+
+
+def phase_lost_line_hits(case):
+    """Flows A and W share a set, both dirty and W used last. Y misses on that set, evicts A and
+    its fill ends in an error on some beats, R beats coming 1 to 3 cycles after the AR. A UO packet
+    of W follows 17 to 49 cycles behind Y's, across Y's replay, and must hit on W's own line."""
+    rng = case.rng
+    case.cmd(CMD_SYNC)
+    case.cmd(CMD_MARK, 0, 6)
+    case.cmd(CMD_SOURCE, 0)
+    case.cmd(CMD_DRAM_LATENCY, 1, 3)
+    # A's B response comes late, so Y's entry stays open after its replay.
+    case.cmd(CMD_DRAM_STEADY, 1, 40)
+    gaps = list(range(16, 49))
+    sets = free_sets(case, len(gaps) + 1)
+    for index, gap in enumerate(gaps):
+        a, w, y = (id_in_set(tag, sets[index]) for tag in (50, 51, 52))
+        other = id_in_set(index, sets[-1])
+        for ctx_id in (a, w, y, other):
+            case.new_flow(ctx_id, state=ref.ST_FC)
+        case.poisoned.add(y)
+        case.cmd(CMD_DRAM_ERROR, (1, 4, 3)[index % 3], y)
+        case.packet(a, payload=case.payload(rng.randint(0, 8)))
+        case.cmd(CMD_SYNC)
+        case.packet(w, payload=case.payload(rng.randint(0, 8)))
+        case.cmd(CMD_SYNC)
+        case.packet(y, payload=case.payload(rng.randint(0, 4)), ts_step=0)
+        case.packet(w, payload=case.payload(rng.randint(0, 4)), gap=gap)
+        # A replay of another entry follows, then an IR of W, which decodes whatever W's line
+        # holds, so that a lost packet of W shows as the wrong output and not only as a missing one.
+        case.packet(other, payload=case.payload(rng.randint(0, 4)), gap=4)
+        case.packet(w, kind="IR", payload=case.payload(rng.randint(0, 4)), gap=40)
+        case.cmd(CMD_SYNC)
+    case.cmd(CMD_DRAM_STEADY, 0)
+    case.cmd(CMD_COUNTERS, 0, CHECKED_EVENTS)
+
+
+def phase_two_errors_one_cycle(case):
+    """A fill with SLVERR on every beat and the write-back of its victim with SLVERR on B, the B
+    swept across the cycles around the fill's last beat. Each burst counts once in event 7."""
+    rng = case.rng
+    case.cmd(CMD_SYNC)
+    case.cmd(CMD_MARK, 0, 5)
+    case.cmd(CMD_COUNTERS, 0, CHECKED_EVENTS)
+    case.cmd(CMD_SOURCE, 0)
+    trials = [(read, write) for read in (3, 4, 5) for write in range(0, 18)]
+    sets = free_sets(case, len(trials))
+    for (read, write), cache_set in zip(trials, sets):
+        a, b, y = (id_in_set(tag, cache_set) for tag in (54, 55, 56))
+        for ctx_id in (a, b, y):
+            case.new_flow(ctx_id, state=ref.ST_FC)
+        case.cmd(CMD_DRAM_LATENCY, read, read)
+        case.cmd(CMD_DRAM_STEADY, 1, write)
+        case.packet(a, payload=case.payload(rng.randint(0, 8)))
+        case.cmd(CMD_SYNC)
+        case.packet(b, payload=case.payload(rng.randint(0, 8)))
+        case.cmd(CMD_SYNC)
+        case.poisoned.add(y)
+        case.cmd(CMD_DRAM_ERROR, 2, a)
+        case.cmd(CMD_DRAM_ERROR, 3, y)
+        case.packet(y, payload=case.payload(rng.randint(0, 4)), ts_step=0)
+        case.cmd(CMD_SYNC)
+        case.cmd(CMD_AXI_ERRORS, 1, 2)
+        case.cmd(CMD_DRAM_ERROR, 0, a)
+    case.cmd(CMD_DRAM_STEADY, 0)
+    case.cmd(CMD_DRAM_LATENCY, 5, 50)
+    case.cmd(CMD_COUNTERS, 0, CHECKED_EVENTS)
+
+
+def phase_replay_before_cell(case):
+    """Flow F (profile 0x0002, O-mode, UDP checksum on) misses with a UOR-2 P1. P2, a UO-0 of 61
+    octets in 8 beats with idle cycles between its beats, follows at every distance around P1's
+    replay, so that it joins the entry's list before its first cell is written."""
+    rng = case.rng
+    case.cmd(CMD_SYNC)
+    case.cmd(CMD_MARK, 0, 0x0B)
+    cache_set = free_sets(case, 1)[0]
+    trio = [id_in_set(tag, cache_set) for tag in (30, 31, 32)]
+    for ctx_id in trio:
+        case.new_flow(ctx_id, profile=2, rnd=0, csum=1, state=ref.ST_FC, omode=1)
+    case.cmd(CMD_SOURCE, 0)
+    case.cmd(CMD_DRAM_LATENCY, 20, 20)
+    case.cmd(CMD_DRAM_STEADY, 1, 8)
+    index = 0
+    for spacing in (2, 3):
+        for delay in range(0, 64):
+            ctx_id = trio[index % 3]
+            index += 1
+            case.packet(ctx_id, payload=case.payload(rng.randint(0, 7)), prefer=("UOR-2",), uo_only=True)
+            result = case.packet(ctx_id, payload=case.payload(58), prefer=("UO-0",), uo_only=True, gap=delay,
+                                 spacing=spacing)
+            assert result.comp_length == 3 and result.output is not None
+            case.cmd(CMD_SYNC)
+    case.cmd(CMD_DRAM_STEADY, 0)
+    case.cmd(CMD_DRAM_LATENCY, 10, 60)
+    case.cmd(CMD_SOURCE, 20)
+    case.cmd(CMD_COUNTERS, 0, CHECKED_EVENTS)
+
+
+def phase_reset_reopen(case):
+    """The context table at 0x4C500000 and 24 flows with misses, then core resets of 8 to 18
+    cycles in mid-traffic. Software writes CONTEXT_BASE and CTRL again 3 to 16 us after the
+    registers answer, while the forward link goes on offering packets."""
+    case.cmd(CMD_SYNC)
+    old = list(case.ctx)
+    case.final()
+    case.ctx = {}
+    case.flows = {}
+    case.cmd(CMD_MARK, 0, 9)
+    case.cmd(CMD_BASE, 1, 0x4C500000)
+    case.cmd(CMD_SOURCE, 10)
+    case.cmd(CMD_DRAM_LATENCY, 5, 40)
+    sets = free_sets(case, 8, avoid=old)
+    ids = [id_in_set(tag, cache_set) for cache_set in sets for tag in (60, 61, 62)]
+    fresh_phase(case, ids)
+    traffic(case, ids, 60)
+    case.cmd(CMD_SYNC)
+    case.cmd(CMD_COUNTERS, 0, CHECKED_EVENTS)
+    for microseconds, extra in ((3, 0), (7, 4), (11, 7), (16, 10)):
+        case.cmd(CMD_REOPEN, 0, microseconds * 120)
+        traffic(case, ids, 80)
+        case.reset(1, TRIGGER_CYCLES, 120, extra=extra)
+        fresh_phase(case, ids)
+        traffic(case, ids, 80)
+        case.cmd(CMD_SYNC)
+        case.cmd(CMD_COUNTERS, 0, CHECKED_EVENTS)
+    case.cmd(CMD_REOPEN, 0, 0)
+
+
+def phase_second_bist_start(case):
+    """A second BIST start sampled by the core near the last cycle of a test, at each
+    distance from the first start around it."""
+    case.cmd(CMD_SYNC)
+    case.cmd(CMD_MARK, 0, 0x0A)
+    for distance in range(10240, 10256):
+        case.cmd(CMD_BIST, 4, distance)
 
 
 CASES = {

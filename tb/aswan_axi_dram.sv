@@ -42,6 +42,8 @@ module aswan_axi_dram (
     int           ready_at;
     int           ctx;
     int           error_beat;
+    bit           error_every;
+    logic [1:0]   error_resp;
     int           beat;
     bit           frozen;
   } read_t;
@@ -72,10 +74,12 @@ module aswan_axi_dram (
   int ready_percent = 70;
   int gap_percent = 15;
   bit interleave = 0;
+  bit steady = 0;          // every ready high, no gaps, B a fixed time after the last W beat
+  int b_latency = 0;
 
   // STATE
   logic [63:0] mem [int unsigned];
-  bit read_error [int];
+  int read_error [int];    // 1 SLVERR on one beat, 3 SLVERR on every beat, 4 DECERR on one beat
   bit write_error [int];
   bit hold_ctx [int];
   read_t rq [64][$];
@@ -91,6 +95,7 @@ module aswan_axi_dram (
   int writes = 0;
   int read_errors = 0;
   int write_errors_sent = 0;
+  int error_bursts = 0;    // bursts answered with SLVERR or DECERR
   int r_active = -1;
   int line_busy [int];     // bursts in flight for each line
   int write_id_busy [64];  // write bursts in flight for each AWID
@@ -283,7 +288,7 @@ module aswan_axi_dram (
         end
       end
       writes++;
-      response.ready_at = cycle + latency();
+      response.ready_at = cycle + (steady ? b_latency : latency());
       response.ctx = aw.ctx;
       response.resp = write_error.exists(aw.ctx) ? 2'b10 : 2'b00;
       response.frozen = arm_kind == 2 && arm_point == 6;
@@ -292,6 +297,7 @@ module aswan_axi_dram (
       end
       if (response.resp != 0) begin
         write_errors_sent++;
+        error_bursts++;
       end
       bq[aw.id].push_back(response);
       b_count++;
@@ -356,6 +362,11 @@ module aswan_axi_dram (
         request.ready_at = cycle + latency();
         request.ctx = line;
         request.error_beat = read_error.exists(line) ? $urandom_range(3, 0) : -1;
+        request.error_every = read_error.exists(line) && read_error[line] == 3;
+        request.error_resp = read_error.exists(line) && read_error[line] == 4 ? 2'b11 : 2'b10;
+        if (read_error.exists(line)) begin
+          error_bursts++;
+        end
         request.beat = 0;
         request.frozen = arm_kind == 1 && arm_point == 1;
         if (request.frozen) begin
@@ -394,7 +405,7 @@ module aswan_axi_dram (
           if (read_eligible(r_active)) begin
             pick = r_active;
           end
-        end else if (read_count > 0 && $urandom_range(99, 0) >= gap_percent) begin
+        end else if (read_count > 0 && (steady || $urandom_range(99, 0) >= gap_percent)) begin
           automatic int start = $urandom_range(63, 0);
           for (int step = 0; step < 64; step++) begin
             automatic int id = (start + step) % 64;
@@ -409,9 +420,9 @@ module aswan_axi_dram (
           rvalid <= 1'b1;
           rid <= 6'(pick);
           rdata <= rq[pick][0].data[64 * beat +: 64];
-          rresp <= rq[pick][0].error_beat == beat ? 2'b10 : 2'b00;
+          rresp <= rq[pick][0].error_beat == beat || rq[pick][0].error_every ? rq[pick][0].error_resp : 2'b00;
           rlast <= beat == 3;
-          if (rq[pick][0].error_beat == beat) begin
+          if (rq[pick][0].error_beat == beat || rq[pick][0].error_every) begin
             read_errors++;
           end
           r_active = pick;
@@ -487,7 +498,7 @@ module aswan_axi_dram (
             break;
           end
         end
-        if (pick >= 0 && $urandom_range(99, 0) >= gap_percent) begin
+        if (pick >= 0 && (steady || $urandom_range(99, 0) >= gap_percent)) begin
           bvalid <= 1'b1;
           bid <= 6'(pick);
           bresp <= bq[pick][0].resp;
@@ -497,9 +508,9 @@ module aswan_axi_dram (
       end
 
       // READY
-      arready <= !force_arready_low && $urandom_range(99, 0) < ready_percent;
-      awready <= !force_awready_low && $urandom_range(99, 0) < ready_percent;
-      wready <= !force_wready_low && $urandom_range(99, 0) < ready_percent;
+      arready <= !force_arready_low && (steady || $urandom_range(99, 0) < ready_percent);
+      awready <= !force_awready_low && (steady || $urandom_range(99, 0) < ready_percent);
+      wready <= !force_wready_low && (steady || $urandom_range(99, 0) < ready_percent);
 
       // CONTEXTS LOADED ONCE A RESET HAS DRAINED THE PORT
       if (defer_armed && idle()) begin

@@ -122,7 +122,7 @@ module aswan_axis_source (
         if (wait_cycles > 0) begin
           wait_cycles = wait_cycles - 1;
         end else if (queue.size() > 0 && !(hold_new && queue[0].first) && !(hold_last && queue[0].last)) begin
-          if (queue[0].first && queue[0].gap > 0 && !gap_served) begin
+          if (queue[0].gap > 0 && !gap_served) begin
             wait_cycles = queue[0].gap - 1;
             gap_served = 1'b1;
           end else if (idle_percent > 0 && $urandom_range(99, 0) < idle_percent) begin

@@ -61,6 +61,8 @@ module aswan_rohcd_tb;
   localparam int CMD_MISS_PAIR = 8'h17;
   localparam int CMD_EXACT_LATENCY = 8'h18;
   localparam int CMD_IDLE_PROBE = 8'h19;
+  localparam int CMD_DRAM_STEADY = 8'h1A;
+  localparam int CMD_REOPEN = 8'h1B;
 
   localparam int TRIGGER_CYCLES = 0;
   localparam int TRIGGER_FILL = 1;
@@ -89,10 +91,18 @@ module aswan_rohcd_tb;
     end
   end
 
+  // A stretch lengthens the next low phase of fabric_clk once, which moves its phase
+  // against core_clk.
+  real fabric_stretch = 0.0;
+
   initial begin
     #(fabric_period * 0.37);
     forever begin
       #(fabric_period / 2.0) fabric_clk = ~fabric_clk;
+      if (!fabric_clk && fabric_stretch > 0.0) begin
+        #(fabric_stretch);
+        fabric_stretch = 0.0;
+      end
     end
   end
 
@@ -327,6 +337,10 @@ module aswan_rohcd_tb;
 
   logic [31:0] ctrl_shadow = '0;
   logic [31:0] base_shadow = '0;
+  int dram_error_base = 0;
+  bit software_reopen = 0;  // cases: software writes CONTEXT_BASE and CTRL again after a core reset
+  int reopen_delay = 0;
+  int reset_count = 0;
   longint model_events [EV_COUNT];
   logic [31:0] counter_base [EV_COUNT];
 
@@ -413,7 +427,7 @@ module aswan_rohcd_tb;
       int left = actual - 8 * beat;
       logic [7:0] keep = left >= 8 ? 8'hFF : 8'((1 << left) - 1);
       u_source.push(case_mem[offset + 3 + beat], keep, beat == beats - 1, w0[24:0],
-                    beat == 0 ? int'(w0[47:32]) : 0, packet, beat == 0);
+                    beat == 0 ? int'(w0[47:32]) : int'(w0[31:25]), packet, beat == 0);
     end
     if (w2[63:56] != 0) begin
       if (out_tail[flow] >= 0) begin
@@ -844,6 +858,7 @@ module aswan_rohcd_tb;
       counter_base[index] = values[index];
       model_events[index] = 0;
     end
+    dram_error_base = u_dram.error_bursts;
     $display("counters:%s", line);
   endtask
 
@@ -892,6 +907,7 @@ module aswan_rohcd_tb;
 
   function automatic void core_reset_asserted();
     int dropped = u_source.abort_after_current();
+    reset_count++;
     clear_expectations();
     if (out_open) begin
       expect_close = 1;
@@ -919,8 +935,10 @@ module aswan_rohcd_tb;
 
   // Fabric edges since fabric_rst_n last rose: the slave ignores address phases at the first two.
   int fabric_up_edges = 0;
+  int fabric_edges = 0;
 
   always @(posedge fabric_clk) begin
+    fabric_edges <= fabric_edges + 1;
     if (!fabric_rst_n) begin
       fabric_up_edges <= 0;
     end else if (fabric_up_edges < 1000) begin
@@ -1027,14 +1045,17 @@ module aswan_rohcd_tb;
   task automatic release_core(input int resets);
     core_rst_n = 1'b1;
     por_rst_n = 1'b1;
-    ctrl_shadow = '0;
-    base_shadow = '0;
-    u_dram.base = '0;
+    if (!software_reopen) begin
+      ctrl_shadow = '0;
+      base_shadow = '0;
+      u_dram.base = '0;
+    end
     u_dram.arm_deferred();
     for (int index = 0; index < EV_COUNT; index++) begin
       counter_base[index] = '0;
       model_events[index] = 0;
     end
+    dram_error_base = u_dram.error_bursts;
     fork
       recovery_watch(4000);
     join_none
@@ -1042,6 +1063,32 @@ module aswan_rohcd_tb;
       fork
         first_cycle_access(0);
       join_none
+    end
+    if (software_reopen) begin
+      fork
+        reopen_after_reset(reset_count, ctrl_shadow, base_shadow);
+      join_none
+    end
+  endtask
+
+  // SOFTWARE AFTER A CORE RESET
+  // The context table stays where software set it up. Software polls until the registers
+  // answer, waits reopen_delay cycles and writes CONTEXT_BASE and CTRL again, while the
+  // forward link goes on offering packets. A later reset takes over.
+  task automatic reopen_after_reset(input int which, input logic [31:0] ctrl_value, input logic [31:0] base_value);
+    int start;
+    repeat (2) @(posedge fabric_clk);
+    wait_core_ready("software after a core reset");
+    start = cycle;
+    wait_core_edges(reopen_delay);
+    if (which != reset_count || !core_rst_n || !por_rst_n) begin
+      return;
+    end
+    reg_write(REG_BASE, base_value);
+    reg_write(REG_CTRL, ctrl_value);
+    if (verbose) begin
+      $display("software wrote CONTEXT_BASE %h and CTRL %h again %0d cycles after the registers answered",
+               base_value, ctrl_value, cycle - start);
     end
   endtask
 
@@ -1232,6 +1279,71 @@ module aswan_rohcd_tb;
     bist_run_and_check();
   endtask
 
+  // SECOND START AT THE END OF A TEST
+  // Both starts leave the master at the same fabric_clk phase, so the core samples them
+  // exactly distance core cycles apart. An odd distance also stretches fabric_clk by one
+  // core period while the bus is idle. Every start near the end of the test must be refused:
+  // first STATUS[4] is high, then the tag words are cleared with STATUS[0] low.
+  task automatic bist_second_start(input int distance);
+    logic [31:0] data;
+    int start;
+    int reference;
+    write_ctrl(ctrl_shadow | 32'h1);
+    flush_cache();
+    wait_status(32'h1, 32'h1, 20000, "idle before BIST");
+    reg_write(REG_STATUS, 32'h60);
+    @(posedge fabric_clk);
+    reference = fabric_edges;
+    start = cycle;
+    bist_watch = 1;
+    reg_write(REG_COMMAND, 32'h2);
+    if (distance % 2 == 1) begin
+      repeat (8) @(posedge fabric_clk);
+      fabric_stretch = core_period;
+    end
+    while (fabric_edges - reference < distance / 2) begin
+      @(posedge fabric_clk);
+    end
+    reg_write(REG_COMMAND, 32'h2);
+    forever begin
+      reg_read(REG_STATUS, data);
+      if (data[6]) begin
+        break;
+      end
+      if (cycle - start > 2 * BIST_CYCLES + BIST_POLL_SLACK) begin
+        fail($sformatf("second BIST start %0d cycles after the first: never done, STATUS %h", distance, data));
+        break;
+      end
+    end
+    bist_watch = 0;
+    $display("bist: second start %0d cycles after the first, STATUS %h when done, %0d cycles after the start",
+             distance, data, cycle - start);
+    if (data[4]) begin
+      fail($sformatf("second BIST start %0d cycles after the first: STATUS %h shows done while a test runs", distance,
+                     data));
+    end else if (!data[5] || !data[7]) begin
+      fail($sformatf("second BIST start %0d cycles after the first: STATUS %h, expected passed and refused",
+                     distance, data));
+    end
+    if (cycle - start > BIST_CYCLES + BIST_POLL_SLACK) begin
+      fail($sformatf("second BIST start %0d cycles after the first: done %0d cycles after the first start", distance,
+                     cycle - start));
+    end
+    wait_status(32'h18, 32'h08, 2 * BIST_CYCLES, "tag words cleared after BIST");
+    reg_write(REG_STATUS, 32'h60);
+    expect_reg(REG_STATUS, 32'h70, 32'h0, "STATUS after clearing BIST done and the refusal");
+    write_ctrl(ctrl_shadow & ~32'h1);
+  endtask
+
+  // The block is idle with the ingress closed while CONTEXT_BASE changes.
+  task automatic move_table(input logic [31:0] value);
+    logic [31:0] ctrl_value = ctrl_shadow;
+    write_ctrl(ctrl_value | 32'h1);
+    wait_status(32'h5, 32'h1, 20000, "idle before CONTEXT_BASE moves");
+    write_base(value);
+    write_ctrl(ctrl_value);
+  endtask
+
   // IDLE WHILE A PACKET ENTERS
   // The packet before this probe is held at its last beat and the ingress is closed behind it.
   // From a rising fabric_clk edge, STATUS is read after PROBE_READ core cycles and the last beat
@@ -1293,6 +1405,8 @@ module aswan_rohcd_tb;
       counter_base[index] = values[index];
       model_events[index] = 0;
     end
+    dram_error_base = u_dram.error_bursts;
+    software_reopen = 1;
     $display("case %s", name);
     forever begin
       logic [63:0] word = case_mem[offset];
@@ -1385,8 +1499,8 @@ module aswan_rohcd_tb;
       CMD_DRAM_ERROR: begin
         u_dram.read_error.delete(int'(a32));
         u_dram.write_error.delete(int'(a32));
-        if (a16 == 1) begin
-          u_dram.read_error[int'(a32)] = 1;
+        if (a16 == 1 || a16 == 3 || a16 == 4) begin
+          u_dram.read_error[int'(a32)] = a16;
         end
         if (a16 == 2) begin
           u_dram.write_error[int'(a32)] = 1;
@@ -1401,12 +1515,19 @@ module aswan_rohcd_tb;
       end
       CMD_COUNTERS: check_counters(a32);
       CMD_RESET: do_reset(a16, a32);
-      CMD_BASE: write_base(a32);
+      CMD_BASE: begin
+        if (a16 == 1) begin
+          move_table(a32);
+        end else begin
+          write_base(a32);
+        end
+      end
       CMD_BIST: begin
         case (a16)
           1: bist_from_idle();
           2: bist_refused_in_traffic();
           3: bist_with_records_queued();
+          4: bist_second_start(int'(a32));
           default: fail($sformatf("unknown BIST command %0d", a16));
         endcase
       end
@@ -1438,14 +1559,49 @@ module aswan_rohcd_tb;
       CMD_AXI_ERRORS: begin
         logic [31:0] count;
         longint delta;
+        int bursts;
+        // A dropped packet leaves nothing to wait for, so the port must first stay quiet.
+        if (a16 == 1) begin
+          int quiet = 0;
+          while (quiet < 64) begin
+            @(posedge core_clk);
+            if (u_dram.outstanding() != 0 || m_axi_arvalid || m_axi_awvalid || m_axi_wvalid || m_axi_rvalid ||
+                m_axi_bvalid) begin
+              quiet = 0;
+            end else begin
+              quiet++;
+            end
+          end
+        end
         reg_read(REG_COUNT + 12'(4 * EV_AXI_ERROR), count);
         delta = longint'(count) - longint'(counter_base[EV_AXI_ERROR]);
-        $display("axi: %0d error responses sent, counter rose by %0d", u_dram.read_errors + u_dram.write_errors_sent,
-                 delta);
-        if (delta < longint'(a32)) begin
-          fail($sformatf("AXI error counter rose by %0d, expected at least %0d", delta, a32));
+        bursts = u_dram.error_bursts - dram_error_base;
+        if (a16 == 1) begin
+          if (verbose) begin
+            $display("axi: %0d bursts answered with an error, counter rose by %0d", bursts, delta);
+          end
+          if (delta != longint'(bursts)) begin
+            fail($sformatf("AXI error counter rose by %0d for %0d bursts answered with SLVERR or DECERR", delta,
+                           bursts));
+          end
+          if (bursts < int'(a32)) begin
+            fail($sformatf("only %0d bursts were answered with an error, expected at least %0d", bursts, a32));
+          end
+          counter_base[EV_AXI_ERROR] = count;
+          dram_error_base = u_dram.error_bursts;
+        end else begin
+          $display("axi: %0d error responses sent, counter rose by %0d", u_dram.read_errors + u_dram.write_errors_sent,
+                   delta);
+          if (delta < longint'(a32)) begin
+            fail($sformatf("AXI error counter rose by %0d, expected at least %0d", delta, a32));
+          end
         end
       end
+      CMD_DRAM_STEADY: begin
+        u_dram.steady = a16 != 0;
+        u_dram.b_latency = int'(a32);
+      end
+      CMD_REOPEN: reopen_delay = int'(a32);
       CMD_MARK: begin
         if (latency_count > 0) begin
           $display("latency: largest so far %0d cycles over %0d packets", latency_max, latency_count);

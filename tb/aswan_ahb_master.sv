@@ -54,11 +54,15 @@ module aswan_ahb_master (
   logic [31:0] result_rdata;
   int result_resp;
 
+  // Callers in separate processes take the slot in turn, each until it has read its own result.
+  semaphore slot = new(1);
+
   task automatic access(input bit write, input logic [11:0] addr, input logic [2:0] size,
                         input logic [31:0] wdata, output logic [31:0] rdata, output int resp,
                         input bit immediate = 0);
-    if (busy) begin
+    if (busy || !slot.try_get(1)) begin
       immediate = 0;
+      slot.get(1);
     end
     while (busy) begin
       @(posedge clk);
@@ -73,6 +77,7 @@ module aswan_ahb_master (
     wait (!pending);
     rdata = result_rdata;
     resp = result_resp;
+    slot.put(1);
   endtask
 
   initial begin

@@ -523,8 +523,8 @@ octets a beat. Beat k carries word k, bits [64k+63:64k] of the line:
      - [31:0]
      - TS
 
-For profile 0x0002 the RTP fields and TS are not defined. A context that has
-never been written is all zeros, which is NC in U-mode.
+For profile 0x0002 the decoder does not use the RTP fields and TS. A context
+that has never been written is all zeros, which is NC in U-mode.
 
 The port follows AXI4 with these properties:
 

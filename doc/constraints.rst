@@ -46,9 +46,9 @@ Each exception below has its reason written beside it in the SDC, and the
 table repeats it. We counted the endpoints of each one with
 ``flow/count_exceptions.tcl`` in OpenROAD at the slow corner (the kit's Liberty of
 the standard cells and the four SRAM sizes). We counted once on the
-synthesized netlist of the frozen RTL (79,593 cells, built with ``make synth``
-at commit 97ecf72) and once on the same netlist after scan replacement
-(``make scan``, 11,915 scan flops, chains not yet stitched)::
+synthesized netlist of the release 1.5 run (79,467 instances, ``make synth``
+at commit 0a7f1e0) and once on the same netlist after scan replacement
+(``make scan``, 11,907 scan flops, chains not yet stitched)::
 
     MODE=func DESIGN_INPUT=build/flow/synth/aswan_rohcd.v \
       openroad -no_init -exit -threads 2 flow/count_exceptions.tcl
@@ -74,18 +74,19 @@ both, as synthesized / with scan flops.
      - checks removed
      - reason
    * - ``set_case_analysis 0`` on ``scan_en``
-     - 34 / 11,949
+     - 34 / 11,941
      - 0
      - The chip ties scan enable low in functional operation. Its paths are
        the clock-gate test enables, the macro enable gates and, with scan
        flops, every SCE pin.
    * - ``set_case_analysis 0`` on ``test_mode``
-     - 6,258
-     - 2
+     - 7,631
+     - 1
      - The chip ties test mode low in functional operation. Its paths run
        through the reset bypass to every register reset pin, which stays
-       timed from its synchronizer. The two removed endpoints are inputs of
-       the bypass gates where the reset bounds end.
+       timed from its synchronizer. The removed check is the fabric
+       synchronizer's input to the bridge reset's bypass gate, since the
+       bridge reset then comes from the core flop behind it.
    * - ``set_case_analysis 0`` on the 11 ``A_BIST_EN`` pins
      - 11
      - 0
@@ -93,15 +94,16 @@ both, as synthesized / with scan flops.
        note below the tables.
    * - ``set_max_delay -ignore_clock_latency 8.333 -from`` the three reset
        ports
-     - 9
+     - 12
      - replaces setup
      - The resets assert asynchronously and are released through
-       synchronizers. The endpoints are the reset pins of the two flops of
-       the power-on, core and fabric synchronizers and the three bypass gates
-       behind them.
+       synchronizers. ``core_rst_n`` is sampled as data by the first flop of
+       the core synchronizer. The endpoints are that flop's D pin, the reset
+       pins of the two flops of the power-on, core and fabric synchronizers
+       and of the core run flop, and four inputs of the three bypass gates.
    * - ``set_false_path -hold -from`` the three reset ports
-     - 9
-     - removal at the 6 reset pins
+     - 12
+     - hold at the D pin and removal at the 7 reset pins
      - A reset that is asynchronous to its clock has no hold relation. The
        release is taken by the two-flop synchronizers, which the sign-off
        crossing check judges as reset crossings.
@@ -126,14 +128,15 @@ both, as synthesized / with scan flops.
        flag when the synchronized acknowledge toggles.
    * - ``set_max_delay -ignore_clock_latency 8.333`` from ``fabric_clk`` to
        ``core_clk``
-     - 45
+     - 44
      - replaces setup
-     - The endpoints are the request synchronizer's first stage, the two
-       flops of the bridge reset synchronizer and the core's command
-       address, data and direction registers, which take the held bridge
-       words when the synchronized request toggles.
+     - The endpoints are the request synchronizer's first stage, the first
+       flop of the bridge reset synchronizer, which samples the fabric
+       synchronizer's output as data, and the core's command address, data
+       and direction registers, which take the held bridge words when the
+       synchronized request toggles.
    * - ``set_false_path -hold`` between the two clocks, each direction
-     - 38 and 45
+     - 38 and 44
      - hold of these paths
      - Asynchronous clocks have no hold relation.
 
@@ -150,23 +153,23 @@ equal those of ``func``.
      - checks removed
      - reason
    * - ``set_case_analysis 1`` on ``scan_en``
-     - 34 / 11,949
+     - 34 / 11,941
      - 1,531
      - Shift holds scan enable high throughout. The removed checks are the
        macro data, address and control inputs, whose Liberty checks apply
        only while the macro is enabled, and scan enable holds every enable
        low.
    * - ``set_case_analysis 1`` on ``test_mode``
-     - 6,256
-     - 6,261 with the reset case below
+     - 7,630
+     - 6,206 with the reset case below
      - Shift holds test mode high throughout.
    * - ``set_case_analysis 1`` on the three reset ports
-     - 6,262
+     - 7,638
      - counted with ``test_mode``
      - The tester holds every reset inactive while it shifts, since in test
        mode the reset ports reach the registers directly and would clear the
        chains. Together with ``test_mode`` it removes the recovery and
-       removal checks of 6,261 register reset pins and bypass gates.
+       removal checks of 6,206 register reset pins and bypass gates.
    * - ``set_max_delay -ignore_clock_latency 8.333`` between the clocks, each
        direction
      - 37 and 43
@@ -202,24 +205,24 @@ Totals
      - in an exception
    * - ``func``, ``mbist``
      - synthesized
-     - 20,251
-     - 20,003
-     - 94
+     - 20,200
+     - 19,943
+     - 95
    * - ``func``, ``mbist``
      - with scan flops
-     - 32,141
-     - 31,918
-     - 94, and 158 once the 32 chains are stitched
+     - 32,082
+     - 31,850
+     - 95, and 159 once the 32 chains are stitched
    * - ``shift``
      - synthesized
-     - 20,251
-     - 12,207
-     - 7,872
+     - 20,201
+     - 12,201
+     - 7,817
    * - ``shift``
      - with scan flops
-     - 32,141
-     - 24,122
-     - 7,872
+     - 32,083
+     - 24,108
+     - 7,817
 
 "In an exception" counts the endpoints of the path exceptions and the checks
 removed by case analysis, once each. The sign-off's own record of the routed
@@ -228,7 +231,7 @@ summed over the modes by its own rule on the routed block with its clock
 tree, chains and hold buffers. We did not compare the two item by item.
 
 Scan changes these counts in three places. Scan enable then reaches the SCE
-pin of every flop (11,949 endpoints instead of 34), the stitched chains add
+pin of every flop (11,941 endpoints instead of 34), the stitched chains add
 one SCD pin and one port per chain to the scan port exceptions in ``func`` and
 ``mbist``, and the shift paths between flops are timed in ``shift`` without
 any exception.

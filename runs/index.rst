@@ -213,6 +213,15 @@ tree, and area is the standard-cell area after the stage.
      - 0
      - 0 markers with fill; strict antenna deck 0 over 220
      - 1,633,180 (sign-off)
+   * - rtl-faults
+     - 0a7f1e0 with one mend of the ten RTL faults undone at a time
+     - bench and reset-phase run (each undone mend caught)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
 
 Slack after the clock tree is at both corners; hold there is the worst of
 both. Records: :doc:`first-synthesis`, :doc:`placement-16`,
@@ -220,4 +229,5 @@ both. Records: :doc:`first-synthesis`, :doc:`placement-16`,
 :doc:`first-pass`, :doc:`signoff-decap`, :doc:`routed-pass`,
 :doc:`routed-signoff`, :doc:`rtl-check`, :doc:`closure-preroute`, :doc:`fill`,
 :doc:`closure-routed`, :doc:`eco-round3`, :doc:`release-1.1`,
-:doc:`final-stage-fixes`, :doc:`release-1.2`, :doc:`eco-capture-trial`, :doc:`release-1.3`, :doc:`release-1.4`.
+:doc:`final-stage-fixes`, :doc:`release-1.2`, :doc:`eco-capture-trial`, :doc:`release-1.3`, :doc:`release-1.4`,
+:doc:`rtl-faults`.

@@ -1,0 +1,92 @@
+RTL faults: each mend undone on its own
+=======================================
+
+Ten faults of the RTL were mended together with a test for each (interface
+description, sections Output stream, Registers and Resets, and RFC 3095). To
+see that each test still catches its own fault on the final bench, we undid
+one mend at a time in a clone of commit 0a7f1e0 and ran the whole bench
+there::
+
+    signoff run signoff/aswan_rohcd.toml -j 3 --only lock,design,bench --out OUT
+
+Each bench took 25 to 31 s at 3 threads. The unchanged clone passes all 12
+runs (8 cycles a packet, latency 10 cycles). The reset-phase fault has no
+bench run of its own; ``make resetphase`` passes on the clone and ``make
+resetphase-fails`` swaps in the unmended reset controller.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 16 48
+
+   * - fault
+     - mend undone
+     - runs that fail
+     - first line
+   * - 1
+     - hold allows a fixed 2 lookups instead of ``lookups_open``
+     - random, seeds 1 and 2
+     - ``aswan_release.sv:73: Assertion failed ... release queue pushed while
+       full``
+   * - 2
+     - ``t_lost`` loaded at every lookup start
+     - errors (section 6)
+     - ``BENCH FAIL packet 669 of ID 13128: 41 output octets, expected 40``
+   * - 3
+     - replay read not held for an unwritten first cell
+     - misses (section b)
+     - ``BENCH FAIL feedback record 60ab2000 for ID 8192 that no pending
+       input explains``
+   * - 4
+     - UO CRC-3 and CRC-7 in transmission order
+     - 11 of 12 (all with UO packets)
+     - crc_feedback: ``BENCH FAIL feedback record 65010de0 for ID 3552 that
+       no pending input explains``
+   * - 5
+     - CTRL and CONTEXT_BASE cleared by the core reset
+     - resets_traffic (section 9), bridge
+     - ``BENCH FAIL axi: read address 0007c020 outside the context table at
+       4c500000``
+   * - 6
+     - reset controller clears the run reset asynchronously
+     - ``make resetphase-fails`` sees both failures
+     - ``RESETPHASE FAIL run reset phase: u_reset_ctrl.core_run_n went to 0
+       0.495 ns after the core_clk rising edge``
+   * - 7
+     - profile 0x0001 SN with p = -1
+     - crc_feedback (section 2)
+     - ``BENCH FAIL packet 27 of ID 1344: 61 output octets, expected 56``
+   * - 8
+     - IR of profile 0x0002 keeps P, X, M, PT and TS
+     - crc_feedback (section 1)
+     - ``BENCH FAIL packet 1 of ID 11439: octet 28 is a0, expected 80``
+   * - 9
+     - BIST done with busy, STATUS[6] kept at a start
+     - registers (section a)
+     - ``BENCH FAIL second BIST start 10247 cycles after the first: STATUS
+       00000050 shows done while a test runs``
+   * - 10
+     - counter 7 steps by one for two error bursts
+     - errors (section 5)
+     - ``BENCH FAIL AXI error counter rose by 1 for 2 bursts answered with
+       SLVERR or DECERR``
+
+Every other run passed in each case, except as listed.
+
+What this leaves open:
+
+- Fault 1 stops both random runs at the RTL's own assertion. With the
+  assertion let through, the bench's own checks fail too (31 errors a seed,
+  such as ``packet 1477 of ID 4810: octet 10 is 36, expected 4a``), but that
+  run was made outside the sign-off. The case depends on the seed, and the
+  job queue's assertion has not been seen with three entries held.
+- Fault 4 stops crc_feedback in section 1, so its section with every UO
+  format is not reached on that copy.
+- Fault 6: only the reset controller is swapped by ``make
+  resetphase-fails``. The bridge half of the mend, undone separately, fails
+  ``tests/resetphase.sh`` (``bridge reset phase: 203 times`` and the
+  structure check). The AXI port's half (``running`` equal to the run reset)
+  was not undone on its own, so no test is shown to catch it alone.
+- Fault 9 is caught at one of the 16 distances (10,247 core cycles), which
+  rests on the bench's exact 2:1 clock ratio.
+- Faults 2 and 3 end their runs by the bench's 60,000-cycle watchdog after
+  the first wrong packet.

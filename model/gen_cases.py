@@ -1288,18 +1288,18 @@ def job_mix_payload(case):
 
 def phase_release_queue(case):
     """One flow of profile 0x0001 sent back to back with IR and IR-DYN packets among its UO
-    packets, with the output ready in half the cycles, then 24 flows in runs of one flow. A
-    lookup that waits for an earlier update of its line lets a third job reach the decoder
-    after hold rises."""
+    packets, with the output ready in half the cycles, then 24 flows in runs of one flow, and
+    the 24 flows again with the output always ready. A lookup that waits for an earlier update
+    of its line lets a third job reach the decoder after hold rises."""
     rng = case.rng
     case.cmd(CMD_SYNC)
     case.cmd(CMD_SOURCE, 0)
-    case.cmd(CMD_SINK, 50, 100)
     single = distinct_ids(rng, 1, avoid=list(case.ctx))
     many = distinct_ids(rng, 24, avoid=list(case.ctx) + single)
     for ctx_id in single + many:
         case.new_flow(ctx_id, profile=1, state=ref.ST_FC)
-    for mark, ids, count in ((1, single, 1500), (2, many, 2000)):
+    for mark, ids, count, ready in ((1, single, 1500, 50), (2, many, 2000, 50), (3, many, 1500, 100)):
+        case.cmd(CMD_SINK, ready, 100)
         case.cmd(CMD_MARK, 0, mark)
         sent = 0
         while sent < count:

@@ -140,8 +140,9 @@ SNs at both edges of the interpretation interval and across its wrap, CRC
 failures in SC and FC, and IR with and without the dynamic chain and IR-DYN
 in every state. The expected output and records come from the reference
 model. The ``random`` runs send IR, IR-DYN and UO packets back to
-back on one and on 24 flows with the output ready in half the cycles, which
-fills the job queue and the release queue. Immediate assertions in the job
+back on one and on 24 flows with the output ready in half the cycles, and on
+24 flows with it always ready, which fills the job queue and the release
+queue. Immediate assertions in the job
 queue and the release queue fail the run on a push while full.
 
 Open problems

@@ -77,8 +77,11 @@ What this leaves open:
 - Fault 1 stops both random runs at the RTL's own assertion. With the
   assertion let through, the bench's own checks fail too (31 errors a seed,
   such as ``packet 1477 of ID 4810: octet 10 is 36, expected 4a``), but that
-  run was made outside the sign-off. The case depends on the seed, and the
-  job queue's assertion has not been seen with three entries held.
+  run was made outside the sign-off. The third section of the phase, with
+  the output always ready, was added after these runs. On a copy with the
+  mend undone and only that section in the case, both random runs stop in
+  it at the same assertion. The case depends on the seed, and the job
+  queue's assertion has not been seen with three entries held.
 - Fault 4 stops crc_feedback in section 1, so its section with every UO
   format is not reached on that copy.
 - Fault 6: only the reset controller is swapped by ``make

@@ -70,6 +70,8 @@ CMD_IDLE_PROBE = 0x19    # a16 1 holds the next packet's last beat, 2 closes the
 CMD_DRAM_STEADY = 0x1A   # a16 1: every ready high, no gaps, B a32 cycles after the last W beat; 0 random again
 CMD_REOPEN = 0x1B        # after a core reset software writes CONTEXT_BASE and CTRL again as they were,
                          # a32 cycles after the registers answer
+CMD_TEST_MODE = 0x1C     # a16 1 raises test_mode with scan_en low; 0 lowers it and needs at least
+                         # a32[15:0] AR and a32[31:16] AW bursts in between
 
 # RESET TRIGGERS (a32[31:24]); a32[15:0] is the point, a32[23:16] extra cycles of length
 TRIGGER_CYCLES = 0
@@ -1228,6 +1230,7 @@ def case_bist():
         case.cmd(CMD_IDLE_PROBE, 2, offset)
     case.cmd(CMD_COUNTERS, 0, CHECKED_EVENTS)
     phase_second_bist_start(case)
+    phase_test_mode(case)
     case.final()
     return case
 
@@ -1447,6 +1450,35 @@ def phase_second_bist_start(case):
     case.cmd(CMD_MARK, 0, 0x0A)
     for distance in range(10240, 10256):
         case.cmd(CMD_BIST, 4, distance)
+
+
+def phase_test_mode(case):
+    """Test mode with scan_en low, the capture configuration of scan, in which the reset ports
+    bypass their synchronizers and the block runs as usual. Three flows on each of four empty
+    sets miss in turn, so fills and the write-backs of the lines they evict pass the AXI port,
+    and the flush writes back the rest before test mode ends."""
+    rng = case.rng
+    case.cmd(CMD_SYNC)
+    case.cmd(CMD_MARK, 0, 0x0C)
+    sets = free_sets(case, 4)
+    for cache_set in sets:
+        for tag in (36, 37, 38):
+            case.new_flow(id_in_set(tag, cache_set), omode=1)
+    case.cmd(CMD_TEST_MODE, 1)
+    cache = CacheSim()
+    misses = 0
+    for cache_set in sets:
+        x, y, z = (id_in_set(tag, cache_set) for tag in (36, 37, 38))
+        for ctx_id in (x, y, z, x, x, y, z):
+            hit = cache.access(ctx_id)
+            misses += 0 if hit else 1
+            events = (1 << ref.EV_HIT) if hit else (1 << ref.EV_MISS) | (1 << ref.EV_FILL)
+            case.packet(ctx_id, payload=case.payload(rng.randint(0, 7)), cache_events=events)
+            case.cmd(CMD_SYNC)
+    case.cmd(CMD_COUNTERS, 0, CHECKED_EVENTS | (1 << ref.EV_HIT) | (1 << ref.EV_MISS) | (1 << ref.EV_FILL))
+    # Every packet writes its line, so each fill is written back once, by eviction or by the flush.
+    case.cmd(CMD_FLUSH)
+    case.cmd(CMD_TEST_MODE, 0, (misses << 16) | misses)
 
 
 CASES = {

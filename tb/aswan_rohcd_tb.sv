@@ -63,6 +63,7 @@ module aswan_rohcd_tb;
   localparam int CMD_IDLE_PROBE = 8'h19;
   localparam int CMD_DRAM_STEADY = 8'h1A;
   localparam int CMD_REOPEN = 8'h1B;
+  localparam int CMD_TEST_MODE = 8'h1C;
 
   localparam int TRIGGER_CYCLES = 0;
   localparam int TRIGGER_FILL = 1;
@@ -759,6 +760,19 @@ module aswan_rohcd_tb;
       aw_held = m_axi_awvalid && !m_axi_awready;
       ar_held = m_axi_arvalid && !m_axi_arready;
       w_held = m_axi_wvalid && !m_axi_wready;
+    end
+  end
+
+  // AXI BURSTS IN TEST MODE
+  int test_mode_fills = 0;
+  int test_mode_write_backs = 0;
+
+  always @(posedge core_clk) begin
+    if (test_mode && m_axi_arvalid && m_axi_arready) begin
+      test_mode_fills++;
+    end
+    if (test_mode && m_axi_awvalid && m_axi_awready) begin
+      test_mode_write_backs++;
     end
   end
 
@@ -1617,6 +1631,7 @@ module aswan_rohcd_tb;
         u_dram.b_latency = int'(a32);
       end
       CMD_REOPEN: reopen_delay = int'(a32);
+      CMD_TEST_MODE: test_mode_step(a16 != 0, int'(a32[15:0]), int'(a32[31:16]));
       CMD_MARK: begin
         if (latency_count > 0) begin
           $display("latency: largest so far %0d cycles over %0d packets", latency_max, latency_count);
@@ -1654,6 +1669,25 @@ module aswan_rohcd_tb;
       end
       default: fail($sformatf("unknown command %0d", opcode));
     endcase
+  endtask
+
+  // TEST MODE WITH SCAN_EN LOW
+  // The capture configuration of scan: the reset ports reach the registers directly and the
+  // block runs as usual, so fills and write-backs must still pass the AXI port.
+  task automatic test_mode_step(input bit enter, input int min_fills, input int min_write_backs);
+    @(negedge core_clk);
+    if (enter) begin
+      test_mode_fills = 0;
+      test_mode_write_backs = 0;
+      test_mode = 1'b1;
+      return;
+    end
+    test_mode = 1'b0;
+    $display("test mode: %0d fills and %0d write-backs", test_mode_fills, test_mode_write_backs);
+    if (test_mode_fills < min_fills || test_mode_write_backs < min_write_backs) begin
+      fail($sformatf("test mode: %0d fills and %0d write-backs, expected at least %0d and %0d", test_mode_fills,
+                     test_mode_write_backs, min_fills, min_write_backs));
+    end
   endtask
 
   // MISS PAIRS

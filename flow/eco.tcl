@@ -175,6 +175,12 @@ proc add_sram_antenna_diodes {prefix limit} {
     }
     lassign $line net_name pin_name ratio
     set iterm [$block findITerm $pin_name]
+
+    # check_antennas prints hierarchical instance names without the escapes
+    # that the database keeps on their brackets.
+    if {$iterm eq "NULL" && ![string match {*\\*} $pin_name]} {
+      set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin_name]]
+    }
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       error "ECO: the antenna screen names $pin_name, which has no net"
     }

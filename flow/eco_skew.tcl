@@ -40,16 +40,18 @@ close $handle
 #   r_last), up to -0.34 ns from m_axi_rvalid through the load select, whose
 #   fanout tree the repair had built as a chain of ten buffers.
 # Each buffer is a buf_1 driving one clock pin, so the edge at the register
-# stays short. A register on a port path keeps its latency within 0.4 ns of
-# the mean that the port budgets count from, inside the 0.5 ns that the
-# sign-off allows a block with macros. The buffers stop at 0.15 ns of setup,
+# stays short. A register on a port path keeps its latency within 0.45 ns
+# of the mean that the port budgets count from, inside the 0.5 ns that the
+# sign-off allows a block with macros. Both are midway between early and
+# late arrival, and the clock path's early arrival is its late one scaled
+# by the derates (0.95 against 1.05). The buffers stop at 0.15 ns of setup,
 # so that the hold repair below has room on paths that share the late
 # input, and while the register's own paths keep 0.45 ns.
 set skew_margin 0.15
 set skew_reserve 0.3
 set skew_buffers 12
 set buffer_delay 0.12
-set port_limit [expr {[mean_clock_arrival core_clk slow] + 0.4}]
+set port_limit [expr {[mean_clock_arrival core_clk slow] + 0.45}]
 set master [[ord::get_db] findMaster sg13g2_buf_1]
 # A later find_timing_paths frees the path ends of an earlier one, so each
 # query takes what it needs before the next.
@@ -59,7 +61,7 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpo
 }
 proc worst_path {endpoint} {
   set path_end [lindex [find_timing_paths -path_delay max -to [get_pins $endpoint]] 0]
-  return [list [expr {[$path_end slack] * 1e9}] [expr {[$path_end target_clk_delay] * 1e9}]]
+  return [list [expr {[$path_end slack] * 1e9}] [expr {[$path_end target_clk_delay] * 1e9 / 1.05}]]
 }
 # Registers on port paths: those that the data inputs reach and those that
 # reach an output. Clocks, resets and test controls are no port paths.
@@ -102,7 +104,7 @@ dict for {name entry} $registers {
     lassign [worst_path $endpoint] slack latency
     set launched [tcl::mathfunc::min {*}[lmap pin $outputs {get_property $pin slack_max}]]
     if {$slack >= $skew_margin || $launched < $skew_margin + $skew_reserve
-        || ($port && $latency + $buffer_delay > $port_limit)} {
+        || ($port && $latency + $buffer_delay / 1.05 > $port_limit)} {
       break
     }
     set clock [$inst findITerm CLK]

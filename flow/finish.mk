@@ -54,7 +54,7 @@ decap-check-fails: $(DECAP_CHECK_ODB)
 	! python3 scripts/check_decap.py $(FLOW_BUILD)/decap_bad.odb
 
 # FINAL DATABASE
-$(FINAL_ODB): $(FLOW_BUILD)/8_5_skew.odb $(FLOW_BUILD)/stamps/final.sha
+$(FINAL_ODB): $(FLOW_BUILD)/8_6_eco.odb $(FLOW_BUILD)/stamps/final.sha
 	mkdir -p $(@D)
 	$(call OPENROAD_STAGE,flow/final.tcl,$<,$@)
 

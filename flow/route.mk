@@ -7,6 +7,7 @@ ECO_ODB := $(FLOW_BUILD)/8_2_eco.odb
 ECO2_ODB := $(FLOW_BUILD)/8_3_eco.odb
 ECO3_ODB := $(FLOW_BUILD)/8_4_eco.odb
 SKEW_ODB := $(FLOW_BUILD)/8_5_skew.odb
+ECO4_ODB := $(FLOW_BUILD)/8_6_eco.odb
 
 .PHONY: cts groute droute eco clock-report calibrate-rc
 
@@ -57,10 +58,18 @@ $(SKEW_ODB): $(ECO3_ODB) $(FLOW_BUILD)/stamps/skew.sha
 	export FLOW_SPEF=$(FLOW_BUILD)/8_4_eco_rc; $(call OPENROAD_STAGE,flow/eco_skew.tcl,$<,$@)
 	$(call OPENROAD_STAGE,flow/extract.tcl,$@,$(FLOW_BUILD)/8_5_skew_rc)
 
+# The later capture's own route left 17 antenna nets in release 1.5, and its
+# clock buffers' wires, which its hold repair had not seen, took hold at the
+# fast corner to -0.013 ns. A fourth round as the third (electrical) repairs
+# both on that stage's extraction.
+$(ECO4_ODB): $(SKEW_ODB) $(FLOW_BUILD)/stamps/eco.sha
+	export FLOW_SPEF=$(FLOW_BUILD)/8_5_skew_rc ECO_SETUP_MARGIN=0.15 ECO_MODE=electrical; $(call OPENROAD_STAGE,flow/eco.tcl,$<,$@)
+	$(call OPENROAD_STAGE,flow/extract.tcl,$@,$(FLOW_BUILD)/8_6_eco_rc)
+
 cts: $(CTS_ODB)
 groute: $(GROUTE_ODB)
 droute: $(ROUTED_ODB)
-eco: $(SKEW_ODB)
+eco: $(ECO4_ODB)
 
 # CLOCK TREES BY ROOT
 # Latency, skew and clock-pin slew of each tree (a clock port or a clock

@@ -106,7 +106,7 @@ to use them.
 | `reports/timing_*` | setup and hold by mode and corner, worst paths, summary | |
 | `reports/ir_*`, `reports/current_density.txt` | IR drop per net, worst points, current density by layer (`make views-ir` after the sign-off) | |
 
-In the release 1.2, 1.3 and 1.4 runs every read-back passed (`build/views/reports/readback_*.log`).
+In the release 1.2 to 1.5 runs every read-back passed (`build/views/reports/readback_*.log`).
 
 ## Layout of the repository
 
@@ -150,10 +150,12 @@ floorplan) and the current-density check after the sign-off's IR run, each
 with its seen-to-fail case; `build/signoff-own.txt` lists their results.
 `make signoff SIGNOFF_ARGS=--record` also writes the run's figures to
 runs/signoff.csv. Stages can be built one at a time: `make place`, `stitch`,
-`cts`, `groute`, `decap`, `droute`, `eco` (three routed ECO rounds), `gds`, `views`. At 10 to 12
-threads the flow reaches the filled GDS and views in about 2 hours 52 minutes
-and the sign-off run takes about 72 minutes, most of it in the kit's DRC
-deck (release 1.4 run).
+`cts`, `groute`, `decap`, `droute`, `eco` (three routed ECO rounds, the
+later capture of `flow/eco_skew.tcl` and a fourth, electrical round),
+`gds`, `views`. At 8 to 12 threads the stages from synthesis to the filled
+GDS and views took about 4 hours 30 minutes in the release 1.5 run, most
+of it in the ECO rounds and the later capture, and the sign-off run takes about
+72 minutes, most of it in the kit's DRC deck (release 1.4 run).
 The sign-off needs the machine's memory to itself: its own process reached
 14.6 GB and its DRC decks run side by side, and in the release 1.3 run an
 8 GB OpenROAD session beside it on a 48 GB machine got it stopped by the

@@ -213,6 +213,18 @@ tree, and area is the standard-cell area after the stage.
      - 0
      - 0 markers with fill; strict antenna deck 0 over 220
      - 1,633,180 (sign-off)
+   * - release-1.5
+     - 0a7f1e0 (the ten fault mends), moved to f95af02, 515ec20 and 90a0d50
+       before the ECO, later-capture and fourth-round stages; empty build
+       folder
+     - whole flow; sign-off not passed (port-register clock window, hold
+       at the AXI read buffer)
+     - +0.058 (sign-off)
+     - 0
+     - -0.085 (fast, sign-off)
+     - 0
+     - 0 markers with fill; strict antenna deck 0 over 220
+     - 1,646,610 (sign-off)
    * - rtl-faults
      - 0a7f1e0 with one mend of the ten RTL faults undone at a time
      - bench and reset-phase run (each undone mend caught)
@@ -230,4 +242,4 @@ both. Records: :doc:`first-synthesis`, :doc:`placement-16`,
 :doc:`routed-signoff`, :doc:`rtl-check`, :doc:`closure-preroute`, :doc:`fill`,
 :doc:`closure-routed`, :doc:`eco-round3`, :doc:`release-1.1`,
 :doc:`final-stage-fixes`, :doc:`release-1.2`, :doc:`eco-capture-trial`, :doc:`release-1.3`, :doc:`release-1.4`,
-:doc:`rtl-faults`.
+:doc:`rtl-faults`, :doc:`release-1.5`.

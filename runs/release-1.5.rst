@@ -55,10 +55,10 @@ Stage times
      - 29
    * - ECO round 4 (electrical) with its extraction
      - 12
-     - ROUND4_MIN
+     - 35
    * - final database, GDS with fill, views
      - 12
-     - FINAL_MIN
+     - 17
 
 Timing by stage
 ---------------
@@ -106,11 +106,11 @@ and capacitance at 1.12 of nominal); hold at the fast corner.
      - 597
      - 17
    * - ECO round 4
-     - ROUND4_SETUP
-     - ROUND4_TNS
-     - ROUND4_HOLD
-     - ROUND4_NETS
-     - ROUND4_ANT
+     - +0.005
+     - 0
+     - +0.051
+     - 62
+     - 0
 
 Later capture
 -------------
@@ -141,3 +141,51 @@ buffers, and the worst register was ``r_data[0][123]`` at +0.099 ns on the
 stage's own estimate, 0.346 ns above the mean. Its extraction read
 +0.008 ns, with hold at -0.013 ns and 17 antenna nets, which the fourth
 round took.
+
+Sign-off
+--------
+
+``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` on the same build
+folder, at commit 4d30738 (documents only against 90a0d50), from 18:49
+UTC::
+
+    SIGNOFF FAIL aswan_rohcd (not signed off): 26 passed; failed: crossings,
+    slack, clocks; not applicable: frozen, rebuilt, levels, faults, record
+
+- setup at the slow corner: +0.058 ns (func and mbist), 57 timing items of which the nine
+  hold items fail.
+- hold: -0.085 ns at fast, -0.065 ns at typical and -0.053 ns at slow,
+  ``m_axi_rdata[28]`` (``[37]`` at slow) into ``u_mem_if``
+  ``r_data[0]``, 13 endpoints at fast, in every mode. The flow's timing of
+  the fourth round's extraction read +0.051 ns of hold, so its input hold
+  from the ports does not match the sign-off's; the cause is not settled.
+- clocks, port skew: 0.976 ns at slow and 0.642 ns at typical, at most
+  0.5, ``r_data[0][108]`` clock at 4.225 ns against a mean of 3.25 ns,
+  40 of 927 port registers over. The later capture estimated those
+  registers at 3.717 ns at most, without the wires of its own clock
+  buffers.
+- crossings: 8 of 11 items. The power-on reset entry named the core
+  synchronizer's last flop ``u_core_sync.stage2`` as the RTL does; the
+  netlist calls it ``u_core_sync.q``. With the entry mended (0e1181a),
+  ``signoff run --only crossings`` on the same build folder passed 11 of
+  11 items.
+- passed: bench (16), mutants (2; survivors 0, 16, 29, 103, 105),
+  coverage, equiv, rtl, gatesim, structure, electrical (28), placement,
+  routing, antenna, LVS (13), grid, power, macros, sdc, constrained,
+  exceptions, corners, parasitics; IR drop 1.18% VDD and 1.04% VSS, DRC with fill (3 items, 0 markers), goals (die 5,020,500 um2, 8 hit cycles a packet, 10 cycles of hit latency); power at the workload 125.11 mW, 79,456 synthesized cells.
+
+Own checks
+----------
+
+Every own check and its seen-to-fail case passed:
+strict antenna deck 0 markers over 220 (56 at or below), utilization
+52.86% starting (77,126 cells) and 59.22% after placement (91,933 cells),
+spares, decap, scan chains and flush, four-state run, floorplan, view
+read-back, reset-phase run. The current density, open since release 1.2, passes: Metal1 at 64.1% of the DC limit at (993.08, 506.52) um, every layer and cut under 70%. The IR view summary passes.
+
+What is left
+------------
+
+The later capture must leave port registers alone. The AXI read buffer's
+load select needs a fanout tree in place of the chain of ten buffers, or a
+select taken from a register, and then one more layout and sign-off.

@@ -13,7 +13,7 @@ memory BIST. The block has eleven SRAM macros.
 ![Routed block: Metal2 to Metal5 and TopMetal1, fill left out](doc/images/routed.png)
 
 The picture is the merged GDS of the routed block before fill, from the
-release 1.4 run (runs/release-1.4.rst), drawn by `scripts/routed_picture.py`.
+release 1.5 run (runs/release-1.5.rst), drawn by `scripts/routed_picture.py`.
 The vertical lines are the 4 um TopMetal1 straps, the SRAMs show as the
 regular blocks of their Metal4 pins and Metal5 grid, and the signal routing
 on Metal2 and Metal3 fills the cell area between them. The keep-out is the
@@ -21,73 +21,80 @@ empty square at the southwest corner.
 
 ## Status
 
-The last whole run is **release 1.4** (runs/release-1.4.rst): `make signoff
-NUM_CORES=12 SIGNOFF_ARGS=--record` in a clean clone with an empty build
-folder, from synthesis on without a restart. The flow's databases are those
-of commit b930985 (the clone was moved to it before the ECO rounds, and to
-105d398, which changes documents and `signoff/pending` only, before the
-sign-off). Synthesis to the filled GDS and views took 2 hours 52 minutes.
-The sign-off process of that command was stopped by the out-of-memory
-killer after 26 groups had passed, because the command's own checks had
-started the ECO rounds again beside it (a stamp's file list changed with
-the move); the whole sign-off was then run again alone on the same build
-folder (72 minutes) and gave:
+The block is **not signed off**. The last whole run is **release 1.5**
+(runs/release-1.5.rst), the first layout of the RTL with the ten fault
+mends of runs/rtl-faults.rst. `make gds views NUM_CORES=12` ran in a clean
+clone of commit 0a7f1e0 with an empty build folder, from synthesis on. The
+clone was moved three times while it ran, each time before the stage that
+the move changes: to f95af02 (an antenna-screen pin lookup that had stopped
+the first ECO round), to 515ec20 (the later capture after the three ECO
+rounds) and to 90a0d50 (a fourth, electrical round after it). The
+databases are therefore those of 90a0d50, with the stages before the ECO
+rounds unchanged since 0a7f1e0. The sign-off, `make signoff NUM_CORES=12
+SIGNOFF_ARGS=--record` on the same build folder at commit 4d30738 (which
+changes documents only against 90a0d50), gave:
 
-    SIGNOFF PASS aswan_rohcd: 29 passed; not applicable: frozen, rebuilt,
-    levels, faults, record
+    SIGNOFF FAIL aswan_rohcd (not signed off): 26 passed; failed: crossings,
+    slack, clocks; not applicable: frozen, rebuilt, levels, faults, record
 
-The own checks pass except the grid current density (below). RTL freeze
-is declared at commit 38abc11, and the outline is frozen at
-2744.16 x 1829.52 um. CI passed in a clean clone on commit d5c4a0d
-(15 minutes at 6 threads); its flow part reaches scan stitching and does
-not run the ECO rounds. The commits after it change documents only.
+Setup now meets at the slow corner, and two items fail, both at the AXI
+read buffer's first entry in `u_mem_if`, whose registers the later
+capture clocked late to meet setup from `m_axi_rvalid`: their clock
+arrives 0.976 ns after the mean of the port registers (0.5 allowed), and
+the hold of `m_axi_rdata` into them misses by up to 0.085 ns. The stage
+judged that latency without the new buffers' wires. A third failure, a
+crossing entry that named the core reset synchronizer's last flop as in
+the RTL (`stage2`) and not as in the netlist (`q`), is mended in the
+configuration; `signoff run --only crossings` on the release 1.5 build folder then passed 11 of 11 items.
+
+Every own check and its seen-to-fail case passes; the grid current
+density, open since release 1.2, reads 64.1% on Metal1 (own check). RTL freeze is declared at commit 38abc11, and the outline is
+frozen at 2744.16 x 1829.52 um. CI passed in a clean clone on commit
+515ec20 (27 minutes at 4 threads, beside the release run); its flow part
+reaches scan stitching and does not run the ECO rounds. The commits after
+it change the ECO stages, the sign-off configuration and documents.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| hit throughput | at most 8.0 cycles per packet | 8 | release 1.4 sign-off, goals |
-| hit latency | at most 14 cycles | 10 | release 1.4 sign-off, goals |
-| bench runs | all pass | 16 of 16 items | release 1.4 sign-off |
-| mutants | 85% of 30, 70% of 20 | pass (2 of 2 items) | release 1.4 sign-off, doc/mutants.rst |
-| coverage | 90% lines and branches | pass (3 of 3 items) | release 1.4 sign-off |
-| RTL against the final netlist | sign-off | pass (7 of 7 items) | release 1.4 sign-off |
-| equivalence, structure, crossings, gate-level bench | sign-off | pass | release 1.4 sign-off |
-| cells | planned size 79,593 cells, the frozen RTL's synthesized count (the 32,000 estimate missed, doc/specification.rst) | 79,227 synthesized, 76,876 entering placement, 91,456 after placement | release 1.2 run, utilization check (release 1.4 is the same up to the routed block) |
-| utilization | 53% starting, within 1 point | 52.86% starting, 59.18% after placement | same; utilization check passes in release 1.4 |
-| die area | at most 5,021,000 um2 | 5,020,500 um2 | release 1.4 sign-off, goals |
-| placement | legal | pass (3 of 3 items) | release 1.4 sign-off |
-| detailed route | no violation | 0 after the route and each ECO round; routing check pass (6 of 6 items, 0 opens, 0 shorts) | release 1.4 run |
-| antennas | none | sign-off: 0 nets; strict deck: 0 markers over 220 (30 markers at 201 to 210 on three nets stand, which the own strict antenna check lets stand up to 220) | release 1.4 run, antenna check and own check |
-| setup, slow | 0 ns | +0.145 ns (func and mbist) | release 1.4 sign-off |
-| hold, fast | 0 ns | +0.033 ns, every mode | release 1.4 sign-off |
-| clock edges | 150 ps at typical | pass | release 1.4 sign-off, clocks |
-| signal edges and loads | Liberty limits | pass, 28 of 28 items (worst 0.562 ns against 0.5952, 60.76 fF against 64) | release 1.4 sign-off |
-| static IR drop | 1.6% at the workload (2% at 1.25 times) | 1.18% VDD, 1.02% VSS, sources on the TopMetal1 feed pads | release 1.4 sign-off |
-| power, workload | recorded | 123.85 mW | release 1.4 sign-off |
-| grid current density | under 70% of the LEF's DC limits | 71.9% on 1 Metal1 VDD rail segment; own check; open | release 1.4 sign-off's IR output, own check |
-| decap | every row gap that can take one | none missing, no fill over decap | release 1.4 run, own check |
-| DRC with fill | no marker | pass (3 of 3 items, 0 markers) | release 1.4 sign-off |
-| LVS | clean | pass (13 of 13 items) | release 1.4 sign-off |
+| hit throughput | at most 8.0 cycles per packet | 8 | release 1.5 sign-off, goals |
+| hit latency | at most 14 cycles | 10 | release 1.5 sign-off, goals |
+| bench runs | all pass | 16 of 16 items | release 1.5 sign-off |
+| mutants | 85% of 30, 70% of 20 | pass (2 of 2 items; survivors 0, 16, 29, 103, 105) | release 1.5 sign-off, doc/mutants.rst |
+| coverage | 90% lines and branches | pass (3 of 3 items) | release 1.5 sign-off |
+| RTL against the final netlist | sign-off | pass (7 of 7 items) | release 1.5 sign-off |
+| equivalence, structure, gate-level bench | sign-off | pass (6, 7 and 24 items) | release 1.5 sign-off |
+| crossings | sign-off | fail: 8 of 11 items, the entry named above | release 1.5 sign-off |
+| cells | planned size 79,593 cells, the frozen RTL's synthesized count (the 32,000 estimate missed, doc/specification.rst) | 79,456 synthesized, 77,126 entering placement, 91,933 after placement | release 1.5 run, utilization check |
+| utilization | 53% starting, within 1 point | 52.86% starting, 59.22% after placement | release 1.5 run, utilization check |
+| die area | at most 5,021,000 um2 | 5,020,500 um2 | release 1.5 sign-off, goals |
+| placement | legal | pass (3 of 3 items) | release 1.5 sign-off |
+| detailed route | no violation | 0 after the route and each ECO stage; routing check pass (6 of 6 items) | release 1.5 run and sign-off |
+| antennas | none | sign-off: pass (1 of 1 item); strict deck: 0 markers over 220 (56 at or below 220 stand, which the own strict antenna check lets stand up to 220) | release 1.5 sign-off and own check |
+| setup, slow | 0 ns | +0.058 ns (func and mbist) | release 1.5 sign-off |
+| hold | 0 ns | -0.085 ns at fast, -0.053 ns at slow, `m_axi_rdata` into `u_mem_if` `r_data[0]`; open | release 1.5 sign-off |
+| port registers' clock | within 0.5 ns of the mean | 0.976 ns, 40 of 927 registers over; open | release 1.5 sign-off, clocks |
+| signal edges and loads | Liberty limits | pass, 28 of 28 items | release 1.5 sign-off |
+| static IR drop | 1.6% at the workload (2% at 1.25 times) | 1.18% VDD (14.2 mV), 1.04% VSS (12.5 mV), sources on the TopMetal1 feed pads | release 1.5 sign-off |
+| power, workload | recorded | 125.11 mW | release 1.5 sign-off |
+| grid current density | under 70% of the LEF's DC limits | 64.1% on Metal1, every layer and cut under 70%; own check passes | release 1.5 sign-off's IR output, own check |
+| decap | every row gap that can take one | none missing, no decap among the fill cells | release 1.5 run, own check |
+| DRC with fill | no marker | pass (3 of 3 items, 0 markers) | release 1.5 sign-off |
+| LVS | clean | pass (13 of 13 items) | release 1.5 sign-off |
 
-Open items, each with its figure and cause in runs/release-1.4.rst,
+Open items, each with its figure and cause in runs/release-1.5.rst,
 signoff/pending and doc/design_review.rst:
 
-- One Metal1 rail segment reaches 71.9% of the DC limit at
-  (1024.99, 510.30) um against 70% (own check; the sign-off has no such
-  check). The sign-off's IR run of release 1.2 showed the rail's VDD
-  rising without a dip from the stack at x = 962.5 um to the stack at
-  x = 1037.5 um, beside the packet-buffer macros; the cause is not settled
-  and no fix has been run.
-- Five mutants survive the bench. Each is argued in doc/mutants.rst as
+- The AXI read buffer's first entry (`u_mem_if` `r_data[0]`, `r_id[0]`,
+  `r_error[0]`, `r_last[0]`) misses the port-register clock window and
+  the input hold from `m_axi_rdata`. Its setup path from `m_axi_rvalid`
+  runs through a load select that the repair buffered as a chain of ten
+  buffers (-0.34 ns before the later capture); the mend is to build that
+  select's fanout as a tree, or to take it from a register, and to leave
+  port registers out of the later capture.
+- Mutants that survive the bench are argued in doc/mutants.rst as
   behaviour that the ports do not show.
 - Design review C5 (a timing record by path class) and C8 (a bench case
   with a flush during the memory test) have no record or case yet.
-
-Closed in release 1.4: setup (-0.244 ns in release 1.3, from delay cells
-that the ECO used as fanout buffers, now barred from that repair) and the
-strict antenna deck's markers at `place39129/A` (the SRAM pins' own Metal2,
-which `check_antennas` does not count, now screened in each ECO round,
-design review C17). The release run's own history, with the stopped
-sign-off, is in runs/release-1.4.rst.
 
 ## Hand-off views
 

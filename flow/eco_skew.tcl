@@ -28,33 +28,55 @@ foreach line [split [read $handle] "\n"] {
   }
 }
 close $handle
+source flow/eco_trees.tcl
+
+# FANOUT TREES
+# Nets at whose driver a run of five buffers or more starts on the worst
+# path to an endpoint within 0.15 ns of setup get a fanout tree in place of
+# their buffers (flow/eco_trees.tcl). On the third round's database of
+# release 1.5 the AXI read buffer's first-entry select lost 1.41 ns in its
+# chain of ten.
+set tree_margin 0.15
+set tree_run 5
+set cells_before [cell_snapshot]
+set pins_before [pin_snapshot]
+remove_fillers
+global_route -start_incremental
+# A later find_timing_paths frees the path ends of an earlier one, so each
+# query takes what it needs before the next.
+set endpoints {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $tree_margin] {
+  lappend endpoints [get_full_name [get_property $path_end endpoint]]
+}
+set trees 0
+foreach name [chain_roots $endpoints $tree_run] {
+  set net [$block findNet $name]
+  lassign [rebuild_fanout_tree $net eco_tree_$trees 8] removed added loads
+  puts "ECO: fanout tree of $name: $removed buffers removed, $added added for $loads loads"
+  incr trees
+}
+puts "ECO: $trees fanout trees built again"
 
 # LATER CAPTURE
-# A register that still misses setup after the rounds, and whose own paths
-# have slack to spare, takes its clock later through buffers of its own on
-# its clock pin. The rounds of release 1.5 left two groups:
-# - the decoder's ip_operand_q bits, up to -0.49 ns on an issue-time path
-#   from the IR unit through the IP-ID interval (about 8 ns of cells), while
-#   the paths that those registers launch kept 1.8 ns or more;
-# - the AXI read buffer's first entry (u_mem_if r_data, r_id, r_error and
-#   r_last), up to -0.34 ns from m_axi_rvalid through the load select, whose
-#   fanout tree the repair had built as a chain of ten buffers.
+# A register that still misses setup, and whose own paths have slack to
+# spare, takes its clock later through buffers of its own on its clock
+# pin. The rounds of release 1.5 left the decoder's ip_operand_q bits up to
+# -0.49 ns on an issue-time path from the IR unit through the IP-ID interval
+# (about 8 ns of cells), while the paths that those registers launch kept
+# 1.8 ns or more.
+# Registers on port paths keep their clock: the port budgets count from the
+# mean arrival, and the sign-off holds these registers within 0.5 ns of it
+# (a block with macros). Release 1.5 clocked the AXI read buffer's first
+# entry 0.976 ns after the mean this way, which broke that limit and the
+# hold of m_axi_rdata into it.
 # Each buffer is a buf_1 driving one clock pin, so the edge at the register
-# stays short. A register on a port path keeps its latency within 0.45 ns
-# of the mean that the port budgets count from, inside the 0.5 ns that the
-# sign-off allows a block with macros. Both are midway between early and
-# late arrival, and the clock path's early arrival is its late one scaled
-# by the derates (0.95 against 1.05). The buffers stop at 0.15 ns of setup,
-# so that the hold repair below has room on paths that share the late
-# input, and while the register's own paths keep 0.45 ns.
+# stays short. The buffers stop at 0.15 ns of setup, so that the hold repair
+# below has room on paths that share the late input, and while the
+# register's own paths keep 0.45 ns.
 set skew_margin 0.15
 set skew_reserve 0.3
 set skew_buffers 12
-set buffer_delay 0.12
-set port_limit [expr {[mean_clock_arrival core_clk slow] + 0.45}]
 set master [[ord::get_db] findMaster sg13g2_buf_1]
-# A later find_timing_paths frees the path ends of an earlier one, so each
-# query takes what it needs before the next.
 set endpoints {}
 foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0.0] {
   lappend endpoints [get_full_name [get_property $path_end endpoint]]
@@ -89,22 +111,21 @@ foreach endpoint $endpoints {
   if {[$inst findITerm CLK] eq "NULL" || [[$inst getMaster] isBlock]} {
     continue
   }
-  set port [dict exists $port_registers [get_full_name [get_cells -of_objects [get_pins $endpoint]]]]
-  dict set registers [$inst getName] [list $inst $endpoint $port]
+  if {[dict exists $port_registers [get_full_name [get_cells -of_objects [get_pins $endpoint]]]]} {
+    lassign [worst_path $endpoint] slack latency
+    puts [format "ECO: %s (port path) %.3f ns of setup, keeps its clock" $endpoint $slack]
+    continue
+  }
+  dict set registers [$inst getName] [list $inst $endpoint]
 }
-set cells_before [cell_snapshot]
-set pins_before [pin_snapshot]
-remove_fillers
-global_route -start_incremental
 set added 0
 dict for {name entry} $registers {
-  lassign $entry inst endpoint port
+  lassign $entry inst endpoint
   set outputs [get_pins -of_objects [get_cells -of_objects [get_pins $endpoint]] -filter "direction == output"]
   for {set count 0} {$count < $skew_buffers} {incr count} {
     lassign [worst_path $endpoint] slack latency
     set launched [tcl::mathfunc::min {*}[lmap pin $outputs {get_property $pin slack_max}]]
-    if {$slack >= $skew_margin || $launched < $skew_margin + $skew_reserve
-        || ($port && $latency + $buffer_delay / 1.05 > $port_limit)} {
+    if {$slack >= $skew_margin || $launched < $skew_margin + $skew_reserve} {
       break
     }
     set clock [$inst findITerm CLK]
@@ -122,10 +143,10 @@ dict for {name entry} $registers {
     incr added
   }
   lassign [worst_path $endpoint] slack latency
-  puts [format "ECO: %s%s %.3f ns of setup after %d clock buffers, latency %.3f ns, its own paths %.3f ns" \
-    $endpoint [expr {$port ? " (port path)" : ""}] $slack $count $latency [tcl::mathfunc::min {*}[lmap pin $outputs {get_property $pin slack_max}]]]
+  puts [format "ECO: %s %.3f ns of setup after %d clock buffers, latency %.3f ns, its own paths %.3f ns" \
+    $endpoint $slack $count $latency [tcl::mathfunc::min {*}[lmap pin $outputs {get_property $pin slack_max}]]]
 }
-puts [format "ECO: %d clock buffers for later capture, port registers up to %.3f ns" $added $port_limit]
+puts [format "ECO: %d clock buffers for later capture" $added]
 
 # HOLD
 # As in the rounds, scan_en is left free so that shift paths into the
@@ -157,6 +178,6 @@ set handle [open $drc_report]
 set violations [regexp -all -line {^violation type:} [read $handle]]
 close $handle
 set report [open $reports/[file rootname [file tail $::env(FLOW_OUTPUT)]]_summary.txt w]
-puts $report [format "drc_violations %d\nantenna_violations %d\nclock_buffers %d\nnets_changed %d\nroute_minutes %.1f" \
-  $violations [check_antennas] $added $changed $minutes]
+puts $report [format "drc_violations %d\nantenna_violations %d\nfanout_trees %d\nclock_buffers %d\nnets_changed %d\nroute_minutes %.1f" \
+  $violations [check_antennas] $trees $added $changed $minutes]
 close $report

@@ -15,7 +15,7 @@ $(eval $(call stamp,cts,flow/cts.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,groute,flow/global_route.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,droute,flow/detail_route.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,eco,flow/eco.tcl flow/antenna_sram_screen.py flow/extract.tcl flow/decap_cells.tcl $(FLOW_COMMON)))
-$(eval $(call stamp,skew,flow/eco_skew.tcl flow/eco.tcl flow/extract.tcl flow/decap_cells.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,skew,flow/eco_skew.tcl flow/eco_trees.tcl flow/eco.tcl flow/extract.tcl flow/decap_cells.tcl $(FLOW_COMMON)))
 
 $(CTS_ODB): $(FLOW_BUILD)/6_2_stitched.odb $(FLOW_BUILD)/stamps/cts.sha
 	$(call OPENROAD_STAGE,flow/cts.tcl,$<,$@)
@@ -52,8 +52,9 @@ $(ECO3_ODB): $(ECO2_ODB) $(FLOW_BUILD)/stamps/eco.sha
 	export FLOW_SPEF=$(FLOW_BUILD)/8_3_eco_rc ECO_SETUP_MARGIN=0.15 ECO_MODE=electrical; $(call OPENROAD_STAGE,flow/eco.tcl,$<,$@)
 	$(call OPENROAD_STAGE,flow/extract.tcl,$@,$(FLOW_BUILD)/8_4_eco_rc)
 
-# Later capture at the registers that still miss setup after the rounds
-# (see flow/eco_skew.tcl), on the third round's extraction.
+# Fanout trees in place of buffer chains on paths near setup, then later
+# capture at the registers off port paths that still miss setup (see
+# flow/eco_skew.tcl), on the third round's extraction.
 $(SKEW_ODB): $(ECO3_ODB) $(FLOW_BUILD)/stamps/skew.sha
 	export FLOW_SPEF=$(FLOW_BUILD)/8_4_eco_rc; $(call OPENROAD_STAGE,flow/eco_skew.tcl,$<,$@)
 	$(call OPENROAD_STAGE,flow/extract.tcl,$@,$(FLOW_BUILD)/8_5_skew_rc)

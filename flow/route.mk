@@ -9,7 +9,7 @@ ECO3_ODB := $(FLOW_BUILD)/8_4_eco.odb
 SKEW_ODB := $(FLOW_BUILD)/8_5_skew.odb
 ECO4_ODB := $(FLOW_BUILD)/8_6_eco.odb
 
-.PHONY: cts groute droute eco clock-report calibrate-rc
+.PHONY: cts groute droute eco clock-report calibrate-rc path-classes
 
 $(eval $(call stamp,cts,flow/cts.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,groute,flow/global_route.tcl $(FLOW_COMMON)))
@@ -104,3 +104,14 @@ ANTENNA_SCREEN = python3 flow/antenna_sram_screen.py $(1) 150 $(FLOW_HOME)/platf
 antenna-screen-cases:
 	$(call ANTENNA_SCREEN,tests/cases/antenna_screen_net39123.txt) | grep -qx 'net39123 place39129/A 254.8'
 	! $(call ANTENNA_SCREEN,tests/cases/antenna_screen_garbled.txt)
+
+# SLACK BY PATH CLASS
+# Setup and hold of each class of path (SRAM, register, port) on a routed
+# database and its extraction, the constraints read after the parasitics.
+CLASS_ODB ?= $(ECO4_ODB)
+CLASS_SPEF ?= $(FLOW_BUILD)/8_6_eco_rc
+
+path-classes: $(CLASS_ODB)
+	export FLOW_SPEF=$(CLASS_SPEF); \
+	  $(call OPENROAD_STAGE,flow/path_classes.tcl,$(CLASS_ODB),$(FLOW_BUILD)/reports/path_classes.txt)
+	cat $(FLOW_BUILD)/reports/path_classes.txt

@@ -949,10 +949,8 @@ module aswan_rohcd_tb;
 
   // Fabric edges since fabric_rst_n last rose: the slave ignores address phases at the first two.
   int fabric_up_edges = 0;
-  int fabric_edges = 0;
 
   always @(posedge fabric_clk) begin
-    fabric_edges <= fabric_edges + 1;
     if (!fabric_rst_n) begin
       fabric_up_edges <= 0;
     end else if (fabric_up_edges < 1000) begin
@@ -1308,31 +1306,55 @@ module aswan_rohcd_tb;
     bist_run_and_check();
   endtask
 
+  // Moves a later rising edge of fabric_clk to the time given, by stretching one low phase.
+  task automatic fabric_edge_at(input realtime when);
+    realtime previous;
+    realtime period;
+    realtime ahead;
+    @(posedge fabric_clk);
+    previous = $realtime;
+    @(posedge fabric_clk);
+    period = $realtime - previous;
+    ahead = when - $realtime;
+    if (ahead < period) begin
+      fail($sformatf("fabric_clk edge asked for %0.3f ns ahead, less than a period", ahead));
+      return;
+    end
+    fabric_stretch = ahead - period * $floor(ahead / period);
+    while ($realtime < when - 0.0005) begin
+      @(posedge fabric_clk);
+    end
+    if ($realtime > when + 0.0005) begin
+      fail($sformatf("fabric_clk edge at %0.3f ns, asked for %0.3f ns", $realtime, when));
+    end
+  endtask
+
   // SECOND START AT THE END OF A TEST
-  // Both starts leave the master at the same fabric_clk phase, so the core samples them
-  // exactly distance core cycles apart. An odd distance also stretches fabric_clk by one
-  // core period while the bus is idle. Every start near the end of the test must be refused:
-  // first STATUS[4] is high, then the tag words are cleared with STATUS[0] low.
+  // The second start leaves the master from a fabric_clk edge placed exactly distance core
+  // periods after the edge of the first, so the core samples the two starts distance cycles
+  // apart whatever the ratio and phase of the two clocks. Every start near the end of the test
+  // must be refused: first STATUS[4] is high, then the tag words are cleared with STATUS[0] low.
   task automatic bist_second_start(input int distance);
     logic [31:0] data;
     int start;
-    int reference;
+    realtime first_edge;
+    realtime core_edge;
+    realtime core_step;
     write_ctrl(ctrl_shadow | 32'h1);
     flush_cache();
     wait_status(32'h1, 32'h1, 20000, "idle before BIST");
     reg_write(REG_STATUS, 32'h60);
     @(posedge fabric_clk);
-    reference = fabric_edges;
+    first_edge = $realtime;
     start = cycle;
     bist_watch = 1;
     reg_write(REG_COMMAND, 32'h2);
-    if (distance % 2 == 1) begin
-      repeat (8) @(posedge fabric_clk);
-      fabric_stretch = core_period;
-    end
-    while (fabric_edges - reference < distance / 2) begin
-      @(posedge fabric_clk);
-    end
+
+    @(posedge core_clk);
+    core_edge = $realtime;
+    @(posedge core_clk);
+    core_step = $realtime - core_edge;
+    fabric_edge_at(first_edge + distance * core_step);
     reg_write(REG_COMMAND, 32'h2);
     forever begin
       reg_read(REG_STATUS, data);

@@ -1297,6 +1297,7 @@ def phase_release_queue(case):
     rng = case.rng
     case.cmd(CMD_SYNC)
     case.cmd(CMD_SOURCE, 0)
+    phase_release_queue_directed(case)
     single = distinct_ids(rng, 1, avoid=list(case.ctx))
     many = distinct_ids(rng, 24, avoid=list(case.ctx) + single)
     for ctx_id in single + many:
@@ -1314,6 +1315,49 @@ def phase_release_queue(case):
                 sent += 1
         case.cmd(CMD_SYNC)
         case.cmd(CMD_COUNTERS, 0, CHECKED_EVENTS)
+
+
+def phase_release_queue_directed(case):
+    """Both queues of the decoder filled at fixed cycles, with the input never idle. Flows F, G
+    and H of profile 0x0001 are cached on empty sets and the block is left idle. With
+    m_axis_tready held low, F gets an IR-DYN and four UO packets. The first UO waits in the
+    data stage for the IR-DYN's update while hold is high, and the second UO waits there for
+    the first one's update, so three lookups are open when hold is computed with two release
+    entries free. With the output always ready, F then gets an IR-DYN and a UO, and a second
+    IR-DYN of F is followed by UO packets of G and H. These two do not wait for its update,
+    so all three jobs wait in the job queue while the IR-DYN is parsed."""
+    saved = case.rng
+    # Own generator, so that the sections after this one stay as they were.
+    case.rng = case.compressor.rng = random.Random(121)
+    case.cmd(CMD_MARK, 0, 0)
+    case.cmd(CMD_SINK, 100, 100)
+    flows = [id_in_set(41, cache_set) for cache_set in free_sets(case, 3)]
+    for ctx_id in flows:
+        case.new_flow(ctx_id, profile=1, rnd=0, csum=0, state=ref.ST_FC)
+        case.packet(ctx_id, payload=case.payload(4), uo_only=True)
+
+    def send(ctx_id, kind):
+        if kind == "UO":
+            case.packet(ctx_id, payload=case.payload(4), prefer=("UO-0",), uo_only=True, ts_step=0)
+        else:
+            case.packet(ctx_id, kind=kind, payload=case.payload(4))
+
+    # release queue
+    first, second, third = flows
+    case.cmd(CMD_SYNC)
+    case.cmd(CMD_DELAY, 0, 200)
+    case.cmd(CMD_M_HOLD, 0, 80)
+    for kind in ("IRDYN", "UO", "UO", "UO", "UO"):
+        send(first, kind)
+
+    # job queue
+    case.cmd(CMD_SYNC)
+    case.cmd(CMD_DELAY, 0, 200)
+    for ctx_id, kind in ((first, "IRDYN"), (first, "UO"), (first, "IRDYN"), (second, "UO"), (third, "UO")):
+        send(ctx_id, kind)
+    case.cmd(CMD_SYNC)
+    case.cmd(CMD_COUNTERS, 0, CHECKED_EVENTS)
+    case.rng = case.compressor.rng = saved
 
 
 def phase_lost_line_hits(case):

@@ -2,7 +2,7 @@
 SIGNOFF_CONFIG := signoff/aswan_rohcd.toml
 NUM_CORES ?= 8
 
-.PHONY: all check check-function check-flow bench mutants model model-faults xcheck resetphase resetphase-fails ci signoff early
+.PHONY: all check check-function check-flow bench mutants model model-faults xcheck resetphase resetphase-fails queuecover ci signoff early
 
 all: place
 
@@ -28,6 +28,12 @@ resetphase-fails:
 	grep -m 1 '^RESETPHASE FAIL run reset phase: ' build/resetphase-fails.log
 	grep '^RESETPHASE STRUCTURE FAIL' build/resetphase-fails.log
 
+# The bench sees only the ports, since it also runs on the netlists, so a bound
+# monitor counts the cycles in which the job queue and the release queue are
+# full in the random runs.
+queuecover:
+	tests/queuecover.sh
+
 # PROTOCOL MODELS (outside CI)
 model:
 	$(MAKE) -C model model
@@ -52,7 +58,7 @@ OWN_CHECKS := antenna-gds utilization-check utilization-check-fails \
 	spares-check spares-check-fails decap-check decap-check-fails \
 	scan-check scan-check-fails scan-flush scan-flush-fails xcheck \
 	floorplan-check floorplan-check-fails current-density-fails views-readback-fails \
-	antenna-screen-cases resetphase resetphase-fails
+	antenna-screen-cases resetphase resetphase-fails queuecover
 OWN_CHECK = if $(MAKE) --no-print-directory $(1) SCAN_CHECK_ODB=$(FINAL_ODB) FLOORPLAN_ODB=$(FINAL_ODB) \
 	  SPARES_CHECK_ODB=$(FINAL_ODB) DECAP_CHECK_ODB=$(FINAL_ODB) > build/own-$(1).log 2>&1; \
 	then echo "PASS $(1)" >> build/signoff-own.txt; \
@@ -85,7 +91,7 @@ CI_ODB = $(STITCHED_ODB)
 check:
 	$(MAKE) --no-print-directory -j 2 check-function check-flow
 
-check-function: mutants xcheck resetphase resetphase-fails
+check-function: mutants xcheck resetphase resetphase-fails queuecover
 
 check-flow: stitch
 	$(MAKE) --no-print-directory early EARLY_ODB=$(CI_ODB)

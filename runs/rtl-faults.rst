@@ -24,9 +24,10 @@ resetphase-fails`` swaps in the unmended reset controller.
      - first line
    * - 1
      - hold allows a fixed 2 lookups instead of ``lookups_open``
-     - random, seeds 1 and 2
-     - ``aswan_release.sv:73: Assertion failed ... release queue pushed while
-       full``
+     - random, seeds 1 to 4, in section 0 (see below)
+     - ``[195053000] %Error: aswan_release.sv:73: Assertion failed in
+       aswan_rohcd_tb.dut.u_release: release queue pushed while full``
+       (seed 1)
    * - 2
      - ``t_lost`` loaded at every lookup start
      - errors (section 6)
@@ -72,16 +73,95 @@ resetphase-fails`` swaps in the unmended reset controller.
 
 Every other run passed in each case, except as listed.
 
+Fault 1 at fixed cycles
+-----------------------
+
+Before section 0, the faulty copy stopped in section 1 of the random case's
+release-queue phase, whose traffic depends on the bench seed, and a copy
+with only section 3 in the case stopped in that section. The random case
+now opens the phase with section 0, which does not depend on the seed. Three flows of profile 0x0001 are cached
+on empty sets and the block is left idle for 200 cycles. With
+m_axis_tready held low for 80 cycles, flow F then gets an IR-DYN and four
+UO packets with no idle input cycle. Counted from the start of the IR-DYN's
+lookup:
+
+- the first UO's lookup starts at cycle 4 and waits in the data stage while
+  hold is high (cycles 7 to 20) and the IR-DYN is decoded;
+- lookups C and D start at cycles 21 and 25, and C waits in the data stage
+  for the first UO's update;
+- at cycle 28 the release queue has two free entries, with C in the data
+  stage, D in the tag stages and the gap open for a start, so three lookups
+  are open. The real RTL raises hold. The faulty one counts two, and
+  lookup E starts at cycle 29;
+- pushes of C, D and E follow at cycles 32, 36 and 40. E's push meets four
+  held entries.
+
+With the output always ready, F then gets an IR-DYN and a UO, and a second
+IR-DYN of F is followed by UO packets of G and H. Those two do not wait for
+the IR-DYN's update, so all three jobs wait in the job queue while the
+IR-DYN is parsed.
+
+We undid the mend of fault 1 alone in clones of commit a7f0680, the commit
+that adds section 0, and ran the bench there at 2 threads. Seeds 3 and 4 were
+run by changing the two random runs of design.json in a second clone of each
+kind:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 20 50
+
+   * - seed
+     - section 0 from cycle
+     - faulty copy
+     - real RTL
+   * - 1
+     - 23,041
+     - ``[195053000]`` assertion
+     - all 12 runs pass (worktree)
+   * - 2
+     - 22,851
+     - ``[193561000]`` assertion
+     - all 12 runs pass (worktree)
+   * - 3
+     - 23,029
+     - ``[194878000]`` assertion
+     - all 12 runs pass (copy)
+   * - 4
+     - 22,959
+     - ``[194270000]`` assertion
+     - all 12 runs pass (copy)
+
+Each failing line is the release queue's assertion quoted in the table
+above, and the other ten runs passed on the faulty copies. The start cycle
+of section 0 differs by seed because the fills of the three flows take a
+random time, so the assertion time differs too. The 60 cycles before it were
+the same for seeds 1 to 6 in a copy with a monitor bound into the cache and
+the decoder, which was run outside the sign-off. With the assertion let
+through (``+verilator+error+limit+1000``, also outside the sign-off), the
+bench's own check fails next in section 0 for seeds 1 to 4, with ``BENCH
+FAIL packet 903 of ID 10512: octet 29 is 66, expected e6``.
+
+The bench sees only the ports, so ``make queuecover`` (``tests/queuecover.sh``)
+runs the random runs of design.json with a monitor bound into the job queue
+and the release queue. On the real RTL the job queue is full once in each
+run, for 6 cycles in section 0 (first at 192294.5 ns with seed 1, 191219.5
+ns with seed 2, and 191977.9 ns and 192261.2 ns with seeds 3 and 4 in the
+copy). Its assertion held in those cycles, since no job came while it was
+full. With the random case before section 0 the job queue was never full in
+either run, and the check fails.
+
 What this leaves open:
 
-- Fault 1 stops both random runs at the RTL's own assertion. With the
-  assertion let through, the bench's own checks fail too (31 errors a seed,
-  such as ``packet 1477 of ID 4810: octet 10 is 36, expected 4a``), but that
-  run was made outside the sign-off. The third section of the phase, with
-  the output always ready, was added after these runs. On a copy with the
-  mend undone and only that section in the case, both random runs stop in
-  it at the same assertion. The case depends on the seed, and the job
-  queue's assertion has not been seen with three entries held.
+- The release-queue half of section 0 rests on the RTL's exact cycle timing.
+  No check shows that the real RTL still reaches three open lookups with two
+  free entries, so a change of that timing could move the section off the
+  sequence and leave fault 1 caught only by the seeded sections 1 to 3.
+  ``make queuecover`` covers the job-queue half only.
+- Fault 1 is caught in the sign-off's bench by the RTL's own assertion. The
+  runs in which the bench's own checks catch it were made outside the
+  sign-off.
+- No fault was planted that pushes into a full job queue, so its assertion
+  is shown to hold while the queue is full, not to fire.
 - Fault 4 stops crc_feedback in section 1, so its section with every UO
   format is not reached on that copy.
 - Fault 6: only the reset controller is swapped by ``make

@@ -141,9 +141,12 @@ failures in SC and FC, and IR with and without the dynamic chain and IR-DYN
 in every state. The expected output and records come from the reference
 model. The ``random`` runs send IR, IR-DYN and UO packets back to
 back on one and on 24 flows with the output ready in half the cycles, and on
-24 flows with it always ready, which fills the job queue and the release
-queue. Immediate assertions in the job
-queue and the release queue fail the run on a push while full.
+24 flows with it always ready. Their first section fills both queues at
+fixed cycles: three lookups are open with two release entries free, and an
+IR-DYN waits in the job queue with two jobs of other flows behind it.
+Immediate assertions in the job queue and the release queue fail the run on
+a push while full, and ``make queuecover`` checks that both queues were
+full.
 
 Open problems
 -------------

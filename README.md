@@ -122,7 +122,7 @@ In the release 1.2 to 1.5 runs every read-back passed (`build/views/reports/read
 | `rtl/` | SystemVerilog, one module per file; top `aswan_rohcd` |
 | `tb/` | self-checking top-level bench and its bus models |
 | `model/` | Python reference model and case generator, Murphi models of the cache protocol |
-| `tests/` | generated stimulus and expected results (`cases/`), test inputs of the project's checks, the scan flush bench (`scan/`), the four-state run (`xcheck/`) and the reset-phase run (`resetphase/`) |
+| `tests/` | generated stimulus and expected results (`cases/`), test inputs of the project's checks, the scan flush bench (`scan/`), the four-state run (`xcheck/`), the reset-phase run (`resetphase/`) and the monitor that sees the decoder's queues full in the random runs (`queuecover/`) |
 | `flow/` | constraints by mode, ORFS synthesis settings, the project's OpenROAD stages and their make rules |
 | `scripts/` | floorplan, scan, spare, decap, utilization and current-density checks, fill, feed points, layout pictures |
 | `signoff/` | sign-off configuration, locked limits and open items |
@@ -143,8 +143,9 @@ The test command, which CI runs through `.ci/run`:
     make check
 
 It runs two branches side by side: the sign-off's lock, design, bench,
-coverage and mutant checks with the four-state run and the reset-phase run
-(also seen to fail on a run reset cleared asynchronously), and the flow through
+coverage and mutant checks with the four-state run, the reset-phase run
+(also seen to fail on a run reset cleared asynchronously) and the queue cover
+of the random runs, and the flow through
 placement, spares and scan stitching with the sign-off's early checks, the
 floorplan checker (also seen to fail on a moved pin and macro) and the scan
 chain checker on the stitched database.
@@ -153,8 +154,9 @@ chain checker on the stitched database.
 hand-off views, then runs `signoff run signoff/aswan_rohcd.toml` with the
 project's own checks beside it (the strict antenna deck on the GDS,
 utilization, spares, decap, scan chains and scan flush, the four-state run,
-floorplan) and the current-density check after the sign-off's IR run, each
-with its seen-to-fail case; `build/signoff-own.txt` lists their results.
+floorplan, reset phase) and the current-density check after the sign-off's IR
+run, each with its seen-to-fail case, and the queue cover of the random runs,
+which has no such case in make; `build/signoff-own.txt` lists their results.
 `make signoff SIGNOFF_ARGS=--record` also writes the run's figures to
 runs/signoff.csv. Stages can be built one at a time: `make place`, `stitch`,
 `cts`, `groute`, `decap`, `droute`, `eco` (three routed ECO rounds, the

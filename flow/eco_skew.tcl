@@ -30,29 +30,72 @@ foreach line [split [read $handle] "\n"] {
 close $handle
 source flow/eco_trees.tcl
 
+# Registers on port paths: those that the data inputs reach and those that
+# reach an output. Clocks, resets and test controls are no port paths.
+set controls {core_clk fabric_clk core_rst_n por_rst_n fabric_rst_n test_mode scan_en}
+set data_inputs [lmap port [get_ports -filter "direction == input"] {
+  expr {[get_full_name $port] in $controls || [string match scan_in* [get_full_name $port]] ? [continue] : $port}
+}]
+set port_registers {}
+foreach path_end [find_timing_paths -path_delay max -from $data_inputs -group_path_count 100000 -endpoint_path_count 1] {
+  dict set port_registers [get_full_name [get_cells -of_objects [get_property $path_end endpoint]]] 1
+}
+foreach path_end [find_timing_paths -path_delay max -to [get_ports -filter "direction == output"] -group_path_count 100000 -endpoint_path_count 50 -unique_paths_to_endpoint] {
+  set start [get_property $path_end startpoint]
+  if {![get_property $start is_port]} {
+    dict set port_registers [get_full_name [get_cells -of_objects $start]] 1
+  }
+}
+
 # FANOUT TREES
-# Nets at whose driver a run of five buffers or more starts on the worst
-# path to an endpoint within 0.15 ns of setup get a fanout tree in place of
-# their buffers (flow/eco_trees.tcl). On the third round's database of
-# release 1.5 the AXI read buffer's first-entry select lost 1.41 ns in its
-# chain of ten.
-set tree_margin 0.15
+# A register on a port path keeps its clock (see below), so a chain of
+# buffers on a failing path into one is taken out instead: a net at whose
+# driver a run of five buffers or more starts on such a path gets a fanout
+# tree in place of its buffers (flow/eco_trees.tcl). On the third round's
+# database of release 1.5 the AXI read buffer's first-entry select lost
+# 1.41 ns in its chain of ten. On placement estimates of both, the path
+# read +0.10 ns through a tree and -0.36 ns through the chain. Other nets
+# keep the buffers that the repair sized to their loads' slack: trees on
+# the decoder's queue select and on the read buffer's second select read
+# 0.7 and 0.11 ns worse than their chains.
 set tree_run 5
+# The constraints are read again after the port-path queries above. After
+# them, the input hold of m_axi_rdata[47] into r_data[0][47] read +0.079 ns
+# in this session where a fresh read gave -0.061 ns, the sign-off's figure,
+# and read again it gave -0.061 ns once more. The same is done before the
+# hold repair.
+read_constraints flow/constraints/func.sdc
 set cells_before [cell_snapshot]
 set pins_before [pin_snapshot]
 remove_fillers
 global_route -start_incremental
-# A later find_timing_paths frees the path ends of an earlier one, so each
-# query takes what it needs before the next.
-set endpoints {}
-foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $tree_margin] {
-  lappend endpoints [get_full_name [get_property $path_end endpoint]]
-}
+# One tree at a time, from the worst failing path into a port register,
+# until none fails or its chain is gone: the new nets are timed without
+# wires, so a second tree on the same paths would be judged too kindly.
 set trees 0
-foreach name [chain_roots $endpoints $tree_run] {
-  set net [$block findNet $name]
-  lassign [rebuild_fanout_tree $net eco_tree_$trees 8] removed added loads
-  puts "ECO: fanout tree of $name: $removed buffers removed, $added added for $loads loads"
+set rebuilt {}
+while {$trees < 4} {
+  # A later find_timing_paths frees the path ends of an earlier one, so each
+  # query takes what it needs before the next.
+  set worst ""
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0 -sort_by_slack] {
+    set endpoint [get_full_name [get_property $path_end endpoint]]
+    if {[dict exists $port_registers [get_full_name [get_cells -of_objects [get_pins $endpoint]]]]} {
+      set worst $endpoint
+      break
+    }
+  }
+  if {$worst eq ""} {
+    break
+  }
+  set roots [lmap name [chain_roots [list $worst] $tree_run] {expr {$name in $rebuilt ? [continue] : $name}}]
+  if {[llength $roots] == 0} {
+    break
+  }
+  set name [lindex $roots 0]
+  lassign [rebuild_fanout_tree [$block findNet $name] eco_tree_$trees 8] removed added loads
+  puts "ECO: fanout tree of $name for $worst: $removed buffers removed, $added added for $loads loads"
+  lappend rebuilt $name
   incr trees
 }
 puts "ECO: $trees fanout trees built again"
@@ -77,29 +120,13 @@ set skew_margin 0.15
 set skew_reserve 0.3
 set skew_buffers 12
 set master [[ord::get_db] findMaster sg13g2_buf_1]
-set endpoints {}
-foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0.0] {
-  lappend endpoints [get_full_name [get_property $path_end endpoint]]
-}
 proc worst_path {endpoint} {
   set path_end [lindex [find_timing_paths -path_delay max -to [get_pins $endpoint]] 0]
   return [list [expr {[$path_end slack] * 1e9}] [expr {[$path_end target_clk_delay] * 1e9 / 1.05}]]
 }
-# Registers on port paths: those that the data inputs reach and those that
-# reach an output. Clocks, resets and test controls are no port paths.
-set controls {core_clk fabric_clk core_rst_n por_rst_n fabric_rst_n test_mode scan_en}
-set data_inputs [lmap port [get_ports -filter "direction == input"] {
-  expr {[get_full_name $port] in $controls || [string match scan_in* [get_full_name $port]] ? [continue] : $port}
-}]
-set port_registers {}
-foreach path_end [find_timing_paths -path_delay max -from $data_inputs -group_path_count 100000 -endpoint_path_count 1] {
-  dict set port_registers [get_full_name [get_cells -of_objects [get_property $path_end endpoint]]] 1
-}
-foreach path_end [find_timing_paths -path_delay max -to [get_ports -filter "direction == output"] -group_path_count 100000 -endpoint_path_count 50 -unique_paths_to_endpoint] {
-  set start [get_property $path_end startpoint]
-  if {![get_property $start is_port]} {
-    dict set port_registers [get_full_name [get_cells -of_objects $start]] 1
-  }
+set endpoints {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0.0] {
+  lappend endpoints [get_full_name [get_property $path_end endpoint]]
 }
 set registers {}
 foreach endpoint $endpoints {
@@ -151,6 +178,7 @@ puts [format "ECO: %d clock buffers for later capture" $added]
 # HOLD
 # As in the rounds, scan_en is left free so that shift paths into the
 # delayed registers are repaired too.
+read_constraints flow/constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
 unset_path_exceptions -hold -from [get_ports scan_in*]
 repair_timing -hold -hold_margin 0.05

@@ -8,7 +8,8 @@
 # net, and the net gets a tree of its own: the loads in groups of at most
 # eight (the kit's fanout limit), split in halves along the longer side of
 # their spread, a buffer at each group's centre, and again over the
-# buffers until the driver sees eight loads or fewer.
+# buffers until eight loads or fewer are left, which a buf_16 beside the
+# driver takes.
 # Used by flow/eco_skew.tcl, which sources flow/eco.tcl's procs first.
 
 # A buffer of the kit's sg13g2_buf_* family, not a delay cell.
@@ -110,9 +111,8 @@ proc rebuild_fanout_tree {net prefix limit} {
   }
   set loads [lmap iterm $leaves {list $iterm {*}[pin_centre $iterm]}]
   set added 0
-  set level 0
   while {[llength $loads] > $limit} {
-    set master [[ord::get_db] findMaster [expr {$level == 0 ? "sg13g2_buf_4" : "sg13g2_buf_8"}]]
+    set master [[ord::get_db] findMaster sg13g2_buf_8]
     set next {}
     foreach group [split_groups $loads $limit] {
       set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
@@ -135,7 +135,24 @@ proc rebuild_fanout_tree {net prefix limit} {
       incr added
     }
     set loads $next
-    incr level
+  }
+
+  # Root buffer beside the driver, so that the driving gate sees one short
+  # wire. Without it an o21ai_1 drove the wires to the first level's
+  # buffers at 0.187 pF (2.77 ns edge).
+  set driver [net_driver $net]
+  if {$added > 0 && $driver ne "NULL" && ![tree_buffer [$driver getInst]]} {
+    set master [[ord::get_db] findMaster sg13g2_buf_16]
+    set buffer [odb::dbInst_create $block $master ${prefix}_root]
+    lassign [pin_centre $driver] x y
+    $buffer setLocation [expr {max(0, $x - [$master getWidth] / 2)}] $y
+    $buffer setPlacementStatus PLACED
+    set stem [odb::dbNet_create $block ${prefix}_net_root]
+    $driver disconnect
+    $driver connect $stem
+    [$buffer findITerm A] connect $stem
+    [$buffer findITerm X] connect $net
+    incr added
   }
   return [list [llength $buffers] $added [llength $leaves]]
 }

@@ -39,7 +39,12 @@ proc read_parasitics {} {
 
 # MODE CONSTRAINTS
 # The tree is built, so every clock is propagated and the port budgets count
-# from the mean arrival at the registers.
+# from the mean arrival at the registers. The parasitics are read first, or
+# the register nearest the mean is chosen on clock nets without wires. The
+# views first written for release 1.6 named u_ingress pb_write_data[79] so,
+# and timed with them the block read -0.263 ns of setup at the slow corner,
+# where the same database read +0.034 ns with the register chosen after the
+# parasitics.
 proc read_mode {mode} {
   set ::clock_tree_built 1
   read_constraints flow/constraints/$mode.sdc
@@ -123,12 +128,12 @@ switch $kind {
 
     # The port driver is left out, because write_timing_model would count it
     # into every arc and the chip has its own drivers.
+    read_parasitics
     rename set_driving_cell set_driving_cell_from_sdc
     proc set_driving_cell {args} {}
     read_mode func
     rename set_driving_cell {}
     rename set_driving_cell_from_sdc set_driving_cell
-    read_parasitics
 
     write_timing_model -library_name aswan_rohcd_$corner -cell_name aswan_rohcd $output
 
@@ -156,8 +161,8 @@ switch $kind {
   }
   sdc {
     read_corner slow
-    read_mode $::env(VIEW_MODE)
     read_parasitics
+    read_mode $::env(VIEW_MODE)
     write_sdc -no_timestamp -digits 4 $output
   }
   default {

@@ -271,8 +271,8 @@ switch $kind {
     read_kit_views $netlist $corner
     read_strictly $netlist {read_verilog $netlist}
     read_strictly "link of $netlist" {link_design aswan_rohcd}
-    read_strictly $::env(VIEW_SDC) {read_sdc $::env(VIEW_SDC)}
     read_strictly $spef {read_spef $spef}
+    read_strictly $::env(VIEW_SDC) {read_sdc $::env(VIEW_SDC)}
 
     # Every driver with a load has parasitics. Spare cells and unread inputs
     # drive nothing.

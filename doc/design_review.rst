@@ -331,7 +331,10 @@ open.
      - Margins by path class. SRAM-launched paths are kept short by
        placement, and the margin goes on the long register-to-register
        paths.
-     - timing record by path class, open
+     - runs path-classes (``make path-classes``) on release 1.6's last
+       routed database: SRAM-launched paths +0.185 ns, register to
+       register +0.048 ns, input to register +0.034 ns. The ECO rounds
+       repair with one margin for every class.
    * - C6
      - The sign-off's rtl check finds 13 outputs, 4,364 register next states
        and 953 macro inputs of the final netlist differing from the RTL

@@ -235,6 +235,26 @@ tree, and area is the standard-cell area after the stage.
      - not run
      - not run
 
+   * - release-1.6
+     - as release-1.5; later-capture stage and after rebuilt at eda44b7
+       (fanout tree, port registers keep their clock)
+     - whole flow; sign-off below
+     - see runs release-1.6
+     - see runs release-1.6
+     - see runs release-1.6
+     - 0
+     - see runs release-1.6
+     - see runs release-1.6
+   * - path-classes
+     - as release-1.6
+     - timing of the fourth round's database by path class
+     - +0.034 (input to register)
+     - 0
+     - +0.051
+     - not run
+     - not run
+     - not run
+
 Slack after the clock tree is at both corners; hold there is the worst of
 both. Records: :doc:`first-synthesis`, :doc:`placement-16`,
 :doc:`placement-links`, :doc:`routing-channel`, :doc:`clock-tree`,
@@ -242,4 +262,4 @@ both. Records: :doc:`first-synthesis`, :doc:`placement-16`,
 :doc:`routed-signoff`, :doc:`rtl-check`, :doc:`closure-preroute`, :doc:`fill`,
 :doc:`closure-routed`, :doc:`eco-round3`, :doc:`release-1.1`,
 :doc:`final-stage-fixes`, :doc:`release-1.2`, :doc:`eco-capture-trial`, :doc:`release-1.3`, :doc:`release-1.4`,
-:doc:`rtl-faults`, :doc:`release-1.5`.
+:doc:`rtl-faults`, :doc:`release-1.5`, :doc:`release-1.6`, :doc:`path-classes`.

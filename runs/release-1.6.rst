@@ -116,12 +116,20 @@ Views
 The views first written by this run named ``u_ingress``
 ``pb_write_data[79]`` as the reference register in every mode's
 constraints, chosen before the parasitics, and timed with them the block
-read -0.263 ns of setup at the slow corner (``build/views/reports``). The
-views were written again at 08d141e, after the sign-off below, which does
-not read them.
+read -0.263 ns of setup at the slow corner (``build/views/reports``).
+08d141e reads the parasitics first, and the views were written again by
+the sign-off's ``make`` below.
 
 Sign-off
 --------
 
-``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` on the same build
-folder at commit eda44b7, from 22:27 UTC.
+A first ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` at eda44b7,
+from 22:27 UTC, was stopped at 23:08 once ``signoff run --only
+slack,clocks -v`` (its own ``--out``) on the same build showed that both
+checks failed only on their pending rows from release 1.5, under which
+nothing failed any more: setup +0.037 ns (``m_axi_rvalid`` into
+``r_data[0][38]``), hold +0.042 ns at fast, port skew 0.403 ns. The rows
+were removed (381091c), and ``make signoff NUM_CORES=12
+SIGNOFF_ARGS=--record`` ran at 381091c on the same build folder from
+23:11 UTC. Against eda44b7 that commit changes the views, the pending list
+and documents.

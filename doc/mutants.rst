@@ -25,7 +25,9 @@ The check of ``0a7f1e0`` left five survivors (27 of 30 and 18 of 20 caught):
 that a port can show, and are argued below. In the check of ``bdc50d0``, with
 the new test, 19 is caught and mutant 29 joins the survivors. Mutant 29 was
 proved equivalent in the earlier run, and its proof ended without a verdict in
-the later one, so the check counted it as a survivor.
+the later one, so the check counted it as a survivor. The release 1.6
+sign-off (commit 381091c, 12 threads) proved 29 equivalent again and left
+0, 16, 103 and 105.
 
 .. list-table::
    :header-rows: 1

@@ -238,13 +238,13 @@ tree, and area is the standard-cell area after the stage.
    * - release-1.6
      - as release-1.5; later-capture stage and after rebuilt at eda44b7
        (fanout tree, port registers keep their clock)
-     - whole flow; sign-off below
-     - see runs release-1.6
-     - see runs release-1.6
-     - see runs release-1.6
+     - whole flow; SIGNOFF PASS at 381091c
+     - +0.037 (sign-off)
      - 0
-     - see runs release-1.6
-     - see runs release-1.6
+     - +0.042 (fast, sign-off)
+     - 0
+     - 0 markers with fill; strict antenna deck 0 over 220
+     - 1,641,740 (sign-off)
    * - path-classes
      - as release-1.6
      - timing of the fourth round's database by path class

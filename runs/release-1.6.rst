@@ -133,3 +133,52 @@ were removed (381091c), and ``make signoff NUM_CORES=12
 SIGNOFF_ARGS=--record`` ran at 381091c on the same build folder from
 23:11 UTC. Against eda44b7 that commit changes the views, the pending list
 and documents.
+
+It passed::
+
+    SIGNOFF PASS aswan_rohcd: 29 passed; not applicable: frozen, rebuilt,
+    levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5
+     - release 1.6
+   * - setup, slow (ns)
+     - +0.058
+     - +0.037 (``m_axi_rvalid`` into ``r_data[0][38]``)
+   * - hold, fast (ns)
+     - -0.085
+     - +0.042 (``u_ingress`` into packet-data SRAM 7)
+   * - port skew, slow (ns)
+     - 0.976
+     - 0.403
+   * - cell area (um2)
+     - 1,646,610
+     - 1,641,740
+   * - power at the workload (mW)
+     - 125.11
+     - 124.27
+   * - IR drop, VDD and VSS
+     - 1.18% and 1.04%
+     - 1.18% and 1.03%
+   * - DRC with fill, LVS
+     - 0 markers, 13 items
+     - 0 markers, 13 items
+
+The DRC took 56 minutes of the 77. Every own check and its seen-to-fail
+case passed, the queue cover included; the strict antenna deck found 0
+markers over 220 (56 at or below), and the current density is 64.1% on
+Metal1. The mutant check left 0, 16, 103 and 105 and proved 29
+equivalent. The view timing, written again, reads +0.035 ns of setup and
++0.051 ns of hold, against +0.037 and +0.042 ns at sign-off.
+
+What is left
+------------
+
+The ECO rounds and ``flow/extract.tcl`` still read the constraints before
+the parasitics. Their figures for input paths are 0.3 ns short on setup and
+0.13 ns long on hold, and the rounds' hold repair does not see input hold,
+which the later-capture stage now repairs. Changing them rebuilds every
+round, so it waits for the next whole run.

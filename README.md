@@ -13,7 +13,7 @@ memory BIST. The block has eleven SRAM macros.
 ![Routed block: Metal2 to Metal5 and TopMetal1, fill left out](doc/images/routed.png)
 
 The picture is the merged GDS of the routed block before fill, from the
-release 1.5 run (runs/release-1.5.rst), drawn by `scripts/routed_picture.py`.
+release 1.6 run (runs/release-1.6.rst), drawn by `scripts/routed_picture.py`.
 The vertical lines are the 4 um TopMetal1 straps, the SRAMs show as the
 regular blocks of their Metal4 pins and Metal5 grid, and the signal routing
 on Metal2 and Metal3 fills the cell area between them. The keep-out is the
@@ -21,80 +21,84 @@ empty square at the southwest corner.
 
 ## Status
 
-The block is **not signed off**. The last whole run is **release 1.5**
-(runs/release-1.5.rst), the first layout of the RTL with the ten fault
-mends of runs/rtl-faults.rst. `make gds views NUM_CORES=12` ran in a clean
-clone of commit 0a7f1e0 with an empty build folder, from synthesis on. The
-clone was moved three times while it ran, each time before the stage that
-the move changes: to f95af02 (an antenna-screen pin lookup that had stopped
-the first ECO round), to 515ec20 (the later capture after the three ECO
-rounds) and to 90a0d50 (a fourth, electrical round after it). The
-databases are therefore those of 90a0d50, with the stages before the ECO
-rounds unchanged since 0a7f1e0. The sign-off, `make signoff NUM_CORES=12
-SIGNOFF_ARGS=--record` on the same build folder at commit 4d30738 (which
-changes documents only against 90a0d50), gave:
+The block is **signed off** as **release 1.6** (runs/release-1.6.rst).
+`make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` at commit 381091c, on
+the build folder of the release runs, gave:
 
-    SIGNOFF FAIL aswan_rohcd (not signed off): 26 passed; failed: crossings,
-    slack, clocks; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS aswan_rohcd: 29 passed; not applicable: frozen, rebuilt,
+    levels, faults, record
 
-Setup now meets at the slow corner, and two items fail, both at the AXI
-read buffer's first entry in `u_mem_if`, whose registers the later
-capture clocked late to meet setup from `m_axi_rvalid`: their clock
-arrives 0.976 ns after the mean of the port registers (0.5 allowed), and
-the hold of `m_axi_rdata` into them misses by up to 0.085 ns. The stage
-judged that latency without the new buffers' wires. A third failure, a
-crossing entry that named the core reset synchronizer's last flop as in
-the RTL (`stage2`) and not as in the netlist (`q`), is mended in the
-configuration; `signoff run --only crossings` on the release 1.5 build folder then passed 11 of 11 items.
+Release 1.6 is release 1.5 with its later-capture stage and everything
+after it built again. Release 1.5 was a whole run from synthesis with an
+empty build folder (`make gds views NUM_CORES=12` in a clean clone of
+0a7f1e0, the RTL with the ten fault mends of runs/rtl-faults.rst); its
+clone moved to f95af02, 515ec20 and 90a0d50, each before the stage that
+the commit changes (runs/release-1.5.rst). Release 1.6 moved the same
+clone to eda44b7, which changes only the later-capture stage
+(`flow/eco_skew.tcl`, `flow/eco_trees.tcl`), and `make gds views
+NUM_CORES=12` rebuilt that stage, the fourth ECO round, the final
+database, the GDS and the views. The stage now reads the parasitics
+before the constraints, leaves the port registers' clocks alone and
+replaces the chain of ten buffers on the AXI read buffer's load select
+with a fanout tree. Between eda44b7 and 381091c only the views (08d141e,
+parasitics before constraints there too, written again by the sign-off's
+`make`), the pending list and documents changed. No earlier ECO script or
+patch fell out of use, so none is parked.
 
-Every own check and its seen-to-fail case passes; the grid current
-density, open since release 1.2, reads 64.1% on Metal1 (own check). RTL freeze is declared at commit 38abc11, and the outline is
-frozen at 2744.16 x 1829.52 um. CI passed in a clean clone on commit
-515ec20 (27 minutes at 4 threads, beside the release run); its flow part
-reaches scan stitching and does not run the ECO rounds. The commits after
-it change the ECO stages, the sign-off configuration and documents.
+Every own check and its seen-to-fail case passes (`build/signoff-own.txt`
+of the same run). RTL freeze is declared at commit 38abc11, and the
+outline is frozen at 2744.16 x 1829.52 um. CI passed in a clean clone
+with an empty HOME on 415e33e (19 minutes at 3 threads, beside the
+sign-off); its flow part reaches scan stitching.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| hit throughput | at most 8.0 cycles per packet | 8 | release 1.5 sign-off, goals |
-| hit latency | at most 14 cycles | 10 | release 1.5 sign-off, goals |
-| bench runs | all pass | 16 of 16 items | release 1.5 sign-off |
-| mutants | 85% of 30, 70% of 20 | pass (2 of 2 items; survivors 0, 16, 29, 103, 105) | release 1.5 sign-off, doc/mutants.rst |
-| coverage | 90% lines and branches | pass (3 of 3 items) | release 1.5 sign-off |
-| RTL against the final netlist | sign-off | pass (7 of 7 items) | release 1.5 sign-off |
-| equivalence, structure, gate-level bench | sign-off | pass (6, 7 and 24 items) | release 1.5 sign-off |
-| crossings | sign-off | fail: 8 of 11 items, the entry named above | release 1.5 sign-off |
-| cells | planned size 79,593 cells, the frozen RTL's synthesized count (the 32,000 estimate missed, doc/specification.rst) | 79,456 synthesized, 77,126 entering placement, 91,933 after placement | release 1.5 run, utilization check |
+| hit throughput | at most 8.0 cycles per packet | 8 | release 1.6 sign-off, goals |
+| hit latency | at most 14 cycles | 10 | release 1.6 sign-off, goals |
+| bench runs | all pass | 16 of 16 items | release 1.6 sign-off |
+| mutants | 85% of 30, 70% of 20 | pass (2 of 2 items; survivors 0, 16, 103, 105) | release 1.6 sign-off, doc/mutants.rst |
+| coverage | 90% lines and branches | pass (3 of 3 items) | release 1.6 sign-off |
+| RTL against the final netlist | sign-off | pass (7 of 7 items) | release 1.6 sign-off |
+| equivalence, structure, gate-level bench | sign-off | pass (6, 7 and 24 items) | release 1.6 sign-off |
+| crossings | sign-off | pass (11 of 11 items) | release 1.6 sign-off |
+| cells | planned size 79,593 cells, the frozen RTL's synthesized count (the 32,000 estimate missed, doc/specification.rst) | 79,456 synthesized, 77,126 entering placement, 91,933 after placement, 100,380 placed in the final database | release 1.5 run, utilization check; release 1.6 sign-off |
 | utilization | 53% starting, within 1 point | 52.86% starting, 59.22% after placement | release 1.5 run, utilization check |
-| die area | at most 5,021,000 um2 | 5,020,500 um2 | release 1.5 sign-off, goals |
-| placement | legal | pass (3 of 3 items) | release 1.5 sign-off |
-| detailed route | no violation | 0 after the route and each ECO stage; routing check pass (6 of 6 items) | release 1.5 run and sign-off |
-| antennas | none | sign-off: pass (1 of 1 item); strict deck: 0 markers over 220 (56 at or below 220 stand, which the own strict antenna check lets stand up to 220) | release 1.5 sign-off and own check |
-| setup, slow | 0 ns | +0.058 ns (func and mbist) | release 1.5 sign-off |
-| hold | 0 ns | -0.085 ns at fast, -0.053 ns at slow, `m_axi_rdata` into `u_mem_if` `r_data[0]`; open | release 1.5 sign-off |
-| port registers' clock | within 0.5 ns of the mean | 0.976 ns, 40 of 927 registers over; open | release 1.5 sign-off, clocks |
-| signal edges and loads | Liberty limits | pass, 28 of 28 items | release 1.5 sign-off |
-| static IR drop | 1.6% at the workload (2% at 1.25 times) | 1.18% VDD (14.2 mV), 1.04% VSS (12.5 mV), sources on the TopMetal1 feed pads | release 1.5 sign-off |
-| power, workload | recorded | 125.11 mW | release 1.5 sign-off |
-| grid current density | under 70% of the LEF's DC limits | 64.1% on Metal1, every layer and cut under 70%; own check passes | release 1.5 sign-off's IR output, own check |
-| decap | every row gap that can take one | none missing, no decap among the fill cells | release 1.5 run, own check |
-| DRC with fill | no marker | pass (3 of 3 items, 0 markers) | release 1.5 sign-off |
-| LVS | clean | pass (13 of 13 items) | release 1.5 sign-off |
+| die area | at most 5,021,000 um2 | 5,020,500 um2 | release 1.6 sign-off, goals |
+| placement | legal | pass (3 of 3 items) | release 1.6 sign-off |
+| detailed route | no violation | 0 after the route and each ECO stage; routing check pass (6 of 6 items) | release 1.5 and 1.6 runs, release 1.6 sign-off |
+| antennas | none | sign-off: pass (1 of 1 item); strict deck: 0 markers over 220 (56 at or below 220 stand, which the own strict antenna check lets stand up to 220) | release 1.6 sign-off and own check |
+| setup, slow | 0 ns | +0.037 ns (func and mbist), `m_axi_rvalid` into `u_mem_if` `r_data[0][38]` | release 1.6 sign-off |
+| hold | 0 ns | +0.042 ns at fast | release 1.6 sign-off |
+| port registers' clock | within 0.5 ns of the mean | 0.403 ns | release 1.6 sign-off, clocks |
+| signal edges and loads | Liberty limits | pass, 28 of 28 items | release 1.6 sign-off |
+| static IR drop | 1.6% at the workload (2% at 1.25 times) | 1.18% VDD (14.2 mV), 1.03% VSS (12.4 mV), sources on the TopMetal1 feed pads | release 1.6 sign-off |
+| power, workload | recorded | 124.27 mW | release 1.6 sign-off |
+| grid current density | under 70% of the LEF's DC limits | 64.1% on Metal1, every layer and cut under 70%; own check passes | release 1.6 sign-off's IR output, own check |
+| decap | every row gap that can take one | none missing, no decap among the fill cells | release 1.6 run, own check |
+| DRC with fill | no marker | pass (3 of 3 items, 0 markers) | release 1.6 sign-off |
+| LVS | clean | pass (13 of 13 items) | release 1.6 sign-off |
 
-Open items, each with its figure and cause in runs/release-1.5.rst,
-signoff/pending and doc/design_review.rst:
+`make path-classes` gives the slack of each class of path on the last
+routed database (runs/path-classes.rst, design review C5).
 
-- The AXI read buffer's first entry (`u_mem_if` `r_data[0]`, `r_id[0]`,
-  `r_error[0]`, `r_last[0]`) misses the port-register clock window and
-  the input hold from `m_axi_rdata`. Its setup path from `m_axi_rvalid`
-  runs through a load select that the repair buffered as a chain of ten
-  buffers (-0.34 ns before the later capture); the mend is to build that
-  select's fanout as a tree, or to take it from a register, and to leave
-  port registers out of the later capture.
+Open items, each with its cause in runs/release-1.6.rst,
+runs/rtl-faults.rst, doc/mutants.rst and doc/design_review.rst:
+
+- The ECO rounds (`flow/eco.tcl`) and the flow's stage timing
+  (`flow/extract.tcl`) still read the constraints before the parasitics,
+  so they time the input paths against a reference register about 0.3 ns
+  late: their reports read setup -0.26 ns at the slow corner for the
+  signed-off database, and the rounds' hold repair does not see input
+  hold. Changing them rebuilds every round, which is left to the next
+  whole run.
 - Mutants that survive the bench are argued in doc/mutants.rst as
   behaviour that the ports do not show.
-- Design review C5 (a timing record by path class) and C8 (a bench case
-  with a flush during the memory test) have no record or case yet.
+- Design review C8 (a bench case with a flush during the memory test)
+  has no case.
+- Weaknesses of the fault tests are listed in runs/rtl-faults.rst: the
+  directed section of the release-queue test rests on the RTL's exact
+  cycle timing, the job queue's assertion is seen holding while full,
+  not firing, and faults 2 and 3 end their runs by the bench's watchdog.
 
 ## Hand-off views
 
@@ -113,7 +117,7 @@ to use them.
 | `reports/timing_*` | setup and hold by mode and corner, worst paths, summary | |
 | `reports/ir_*`, `reports/current_density.txt` | IR drop per net, worst points, current density by layer (`make views-ir` after the sign-off) | |
 
-In the release 1.2 to 1.5 runs every read-back passed (`build/views/reports/readback_*.log`).
+In the release 1.2 to 1.6 runs every read-back passed (`build/views/reports/readback_*.log`).
 
 ## Layout of the repository
 
@@ -163,16 +167,18 @@ runs/signoff.csv. Stages can be built one at a time: `make place`, `stitch`,
 later capture of `flow/eco_skew.tcl` and a fourth, electrical round),
 `gds`, `views`. At 8 to 12 threads the stages from synthesis to the filled
 GDS and views took about 4 hours 30 minutes in the release 1.5 run, most
-of it in the ECO rounds and the later capture, and the sign-off run takes about
-72 minutes, most of it in the kit's DRC deck (release 1.4 run).
+of it in the ECO rounds and the later capture, and `make signoff` took 77
+minutes in the release 1.6 run with the views written again, most of it
+in the kit's DRC deck.
 The sign-off needs the machine's memory to itself: its own process reached
 14.6 GB and its DRC decks run side by side, and in the release 1.3 run an
 8 GB OpenROAD session beside it on a 48 GB machine got it stopped by the
 out-of-memory killer; in the release 1.4 run the same happened when the
 command's own checks rebuilt the ECO rounds beside it. Do not move a
 running release clone to a commit that changes a stage's file list.
-`make clock-report` gives latency, skew and clock-pin slew by tree and
+`make clock-report` gives latency, skew and clock-pin slew by tree,
 `make calibrate-rc` compares placement-estimated wire capacitance with the
-routed extraction. Other targets:
+routed extraction, and `make path-classes` gives slack by path class on
+the last routed database. Other targets:
 `make model` (Murphi models, outside CI), `make place-timing` (slack of the
 placed block in every mode).

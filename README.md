@@ -34,8 +34,9 @@ empty build folder (`make gds views NUM_CORES=12` in a clean clone of
 0a7f1e0, the RTL with the ten fault mends of runs/rtl-faults.rst); its
 clone moved to f95af02, 515ec20 and 90a0d50, each before the stage that
 the commit changes (runs/release-1.5.rst). Release 1.6 moved the same
-clone to eda44b7, which changes only the later-capture stage
-(`flow/eco_skew.tcl`, `flow/eco_trees.tcl`), and `make gds views
+clone to eda44b7, whose only change to a stage's inputs is the
+later-capture stage (`flow/eco_skew.tcl`, `flow/eco_trees.tcl`; the
+bench's new tests came with it), and `make gds views
 NUM_CORES=12` rebuilt that stage, the fourth ECO round, the final
 database, the GDS and the views. The stage now reads the parasitics
 before the constraints, leaves the port registers' clocks alone and
@@ -45,8 +46,10 @@ parasitics before constraints there too, written again by the sign-off's
 `make`), the pending list and documents changed. No earlier ECO script or
 patch fell out of use, so none is parked.
 
-Every own check and its seen-to-fail case passes (`build/signoff-own.txt`
-of the same run). RTL freeze is declared at commit 38abc11, and the
+Every own check passes, each with its seen-to-fail case, in
+`build/signoff-own.txt` of the same run. The queue cover has no such case
+in make; its failure on the random case before its directed section was
+run by hand (runs/rtl-faults.rst). RTL freeze is declared at commit 38abc11, and the
 outline is frozen at 2744.16 x 1829.52 um. CI passed in a clean clone
 with an empty HOME on 415e33e (19 minutes at 3 threads, beside the
 sign-off); its flow part reaches scan stitching.

@@ -51,8 +51,8 @@ Every own check passes, each with its seen-to-fail case, in
 in make; its failure on the random case before its directed section was
 run by hand (runs/rtl-faults.rst). RTL freeze is declared at commit 38abc11, and the
 outline is frozen at 2744.16 x 1829.52 um. CI passed in a clean clone
-with an empty HOME on 415e33e (19 minutes at 3 threads, beside the
-sign-off); its flow part reaches scan stitching.
+with an empty HOME on 293002c (21 minutes at 8 threads); its flow part
+reaches scan stitching, and the commits after it change only documents.
 
 | target | limit | measured | run |
 |---|---|---|---|

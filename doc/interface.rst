@@ -612,8 +612,8 @@ reset value on a core reset.
 ``STATUS[0]`` is high when the ingress, cache, decoder and release are all
 idle, every write-back has its B response, no line is dirty, the feedback
 queue is empty with its last record accepted on ``fb_``, and the ingress is
-closed. ``STATUS[0]`` stays high while a test runs and is low while the tag
-words are cleared after it. A BIST start while it is low, or while
+closed. ``STATUS[0]`` stays high while a test runs with ``CTRL[0]`` set, and
+is low while the tag words are cleared after it. A BIST start while it is low, or while
 ``STATUS[4]`` is high, is refused and sets ``STATUS[5]``. A start that is
 taken clears ``STATUS[6]``, ``STATUS[7]``, ``BIST_FAIL`` and ``BIST_ADDR``.
 At the end of a test ``STATUS[4]`` falls in the same cycle as ``STATUS[6]``

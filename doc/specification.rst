@@ -367,7 +367,8 @@ synchronizers are bypassed so that scan controls every reset.
 ``por_rst_n`` must be asserted together with the memory system's reset, so
 that no R or B beat of a burst that it forgets can arrive later (S2). Inside
 the core, ``por_rst_n`` asserts the run reset at once and ``core_rst_n`` at
-the second or third rising ``core_clk`` edge after it falls. The port
+the third rising ``core_clk`` edge after it falls (the fourth if the first
+synchronizer stage goes metastable). The port
 registers of the AXI master stop loading from the core at that same edge, so
 every path from the run reset into a register outside it is an ordinary
 timed one. The core leaves reset only when the AXI port has drained, and the
@@ -384,16 +385,18 @@ reset of the other domain however short it is:
   synchronizer whose first edge can come up to one fabric period after the
   run reset asserts and can go metastable, so it shows the reset at most
   three fabric periods (50 ns, six core cycles) later. The run reset asserts
-  at most three core cycles after ``core_rst_n`` falls and releases more than
-  one after it rises, so it lasts at least two cycles less than the core
+  at most four core cycles after ``core_rst_n`` falls and releases more than
+  two after it rises, so it lasts at least two cycles less than the core
   reset, which must therefore last 8 core cycles (66.7 ns).
 - ``fabric_rst_n``: a fabric reset also clears the core half of the bridge
   through a synchronized copy, so that a half-finished handshake cannot fire
-  later. The core half samples it and is cleared at the second or third core
-  edge, within three core periods (25 ns), and the fabric's acknowledge
-  synchronizer then needs two fabric edges (33.3 ns) to
-  show the cleared toggle. The 58.3 ns are rounded up to 4 fabric cycles
-  (66.7 ns), and the fabric's own two-flop release is kept as margin.
+  later. The core half samples it through a two-flop synchronizer and one
+  more flop: register writes stop at the third core edge after the fall, and
+  the core half is cleared right after that edge (after the fourth if the
+  first synchronizer stage goes metastable), within four core periods
+  (33.3 ns). The fabric's acknowledge synchronizer then needs two fabric
+  edges (33.3 ns) to show the cleared toggle. The 66.7 ns are 4 fabric
+  cycles, and the fabric's own two-flop release is kept as margin.
 
 Every pipeline and queue is cleared by the run reset itself. The
 AXI drain and the tag clear are timed by the block and extend its internal

@@ -55,7 +55,8 @@ CMD_COUNTERS = 0x0C      # a32 mask of event counters compared with the model
 CMD_RESET = 0x0D         # a16 resets (1 core, 2 fabric, 4 power-on), a32 trigger
 CMD_BASE = 0x0E          # CONTEXT_BASE a32; a16 1 writes it with the ingress closed and the block idle
 CMD_BIST = 0x0F          # a16 1 pass from idle, 2 refused now, 3 refused with records queued,
-                         # 4 second start a32 cycles after the first
+                         # 4 second start a32 cycles after the first, 5 start and flush in one write,
+                         # 6 flush a32 cycles after the start
 CMD_LOSSY_FEEDBACK = 0x10  # a16 1 lets records be lost to a full queue
 CMD_AXI_ERRORS = 0x11    # at least a32 AXI error events since the last counter check; a16 1: exactly one
                          # for each burst answered with an error, and at least a32 such bursts
@@ -1232,6 +1233,7 @@ def case_bist():
     phase_second_bist_start(case)
     phase_test_mode(case)
     case.final()
+    phase_flush_in_bist(case)
     return case
 
 
@@ -1494,6 +1496,78 @@ def phase_second_bist_start(case):
     case.cmd(CMD_MARK, 0, 0x0A)
     for distance in range(10240, 10256):
         case.cmd(CMD_BIST, 4, distance)
+
+
+# Solid and checkerboard backgrounds read as a tag byte {valid, dirty, tag[5:0]}.
+BACKGROUND_TAGS = (0x3F, 0x2A, 0x15, 0x00)
+RESERVED_MASK = ((1 << 30) - 1) << 226
+FLUSH_EARLY = 1000
+FLUSH_NEAR_END = 10000
+
+
+def ir_ignores_old_context(case, ctx_id):
+    """An IR with the dynamic chain decodes alike over any line the background leaves."""
+    flow = case.flows[ctx_id].copy()
+    ref.advance_flow(random.Random(ctx_id), flow)
+    data = ref.ir_packet(flow, dynamic=True) + bytes(4)
+    outcomes = []
+    for line in (case.ctx[ctx_id].pack(), (1 << 256) - 1, 0, int("aa" * 32, 16), int("55" * 32, 16)):
+        ctx = ref.Context.unpack(line)
+        result = case.decompressor.decode(ctx, ctx_id, data, len(data))
+        outcomes.append((result.output, result.feedback, result.events, ctx.pack() & ~RESERVED_MASK))
+    return all(outcome == outcomes[0] for outcome in outcomes)
+
+
+def phase_flush_in_bist(case):
+    """A flush written in the same write as a start from idle, early in a test and near its end.
+    Each may write test background over lines of the table, so the flows that had contexts before
+    are re-established with IR packets, and flows whose contexts software writes after the test
+    must find no line of the background left in the cache. Their tags are those that the
+    backgrounds form, so that background lines would hit, and the all-ones tag is spread over
+    every eighth set because the walk may reach only part of the sets while the background
+    reads as dirty."""
+    rng = case.rng
+    case.cmd(CMD_SYNC)
+    case.cmd(CMD_MARK, 0, 0x0D)
+    used = set(case.ctx) | case.poisoned
+    spread = [id_in_set(0x3F, cache_set) for cache_set in range(256)]
+    old = [ctx_id for ctx_id in spread[0::8] if ctx_id not in used]
+    fresh = [ctx_id for ctx_id in spread[4::8] if ctx_id not in used]
+    others = [id_in_set(tag, cache_set) for tag in BACKGROUND_TAGS[1:] for cache_set in rng.sample(range(256), 4)]
+    others = [ctx_id for ctx_id in others if ctx_id not in used]
+    old += others[0::2]
+    fresh += others[1::2]
+    for ctx_id in old:
+        case.new_flow(ctx_id, omode=1)
+        assert ir_ignores_old_context(case, ctx_id)
+    for ctx_id in old:
+        case.packet(ctx_id, payload=case.payload(rng.randint(0, 8)))
+    case.cmd(CMD_SYNC)
+    case.cmd(CMD_BIST, 5)
+    case.cmd(CMD_BIST, 6, FLUSH_EARLY)
+    case.cmd(CMD_BIST, 6, FLUSH_NEAR_END)
+
+    for ctx_id in fresh:
+        case.new_flow(ctx_id, omode=1)
+    for ctx_id in old:
+        case.packet(ctx_id, kind="IR", payload=case.payload(rng.randint(0, 8)))
+    mix = [ctx_id for ctx_id in old + fresh for _ in range(2)]
+    rng.shuffle(mix)
+    for ctx_id in mix:
+        case.packet(ctx_id, payload=case.payload(rng.randint(0, 8)))
+    case.cmd(CMD_SYNC)
+    case.cmd(CMD_COUNTERS, 0, CHECKED_EVENTS)
+
+    # The reserved bits of a re-established flow keep whatever the background left.
+    case.cmd(CMD_FLUSH)
+    for ctx_id in sorted(old + fresh):
+        ctx = case.ctx[ctx_id]
+        mask = ctx.compare_mask()
+        if ctx_id in old:
+            mask = [word & ~(RESERVED_MASK >> (64 * k)) for k, word in enumerate(mask)]
+        case.words.append((REC_FINAL << 56) | ctx_id)
+        case.words += ctx.words()
+        case.words += mask
 
 
 def phase_test_mode(case):

@@ -1386,6 +1386,91 @@ module aswan_rohcd_tb;
     write_ctrl(ctrl_shadow & ~32'h1);
   endtask
 
+  // FLUSH DURING A TEST
+  // Software must not write a flush while STATUS[4] is high or in the same write as a start,
+  // and the block does not refuse one. Its walk may then write test background into the
+  // context table, so only what a block user relies on is checked here: the test ends as
+  // usual with its result, the flush ends, the block is idle again, and every burst it wrote
+  // lies in the table (the DRAM model flags any other address).
+  localparam int FLUSH_END_LIMIT = 100000;
+
+  bit flush_test_watch = 0;
+  logic [63:0] flush_test_tags = '0;
+
+  always @(posedge core_clk) begin
+    if (flush_test_watch && m_axi_awvalid && m_axi_awready) begin
+      flush_test_tags[6'((m_axi_awaddr - base_shadow) >> 13)] = 1'b1;
+      if (verbose) begin
+        $display("bist: flush write-back of line %0d during the test phase", (m_axi_awaddr - base_shadow) >> 5);
+      end
+    end
+  end
+
+  task automatic bist_with_flush(input bit same_write, input int delay);
+    logic [31:0] data;
+    int start;
+    int done_at;
+    int writes_before;
+    string what = same_write ? "BIST start and flush in one write" :
+                               $sformatf("flush %0d cycles into a test", delay);
+    write_ctrl(ctrl_shadow | 32'h1);
+    flush_cache();
+    wait_status(32'h1, 32'h1, 20000, "idle before BIST");
+    reg_write(REG_STATUS, 32'h60);
+    writes_before = u_dram.writes;
+    flush_test_tags = '0;
+    flush_test_watch = 1;
+    start = cycle;
+    if (same_write) begin
+      reg_write(REG_COMMAND, 32'h3);
+    end else begin
+      reg_write(REG_COMMAND, 32'h2);
+      wait_core_edges(delay);
+      reg_write(REG_COMMAND, 32'h1);
+    end
+
+    // end of the test
+    forever begin
+      reg_read(REG_STATUS, data);
+      if (data[6]) begin
+        break;
+      end
+      if (cycle - start > BIST_CYCLES + BIST_POLL_SLACK) begin
+        fail($sformatf("%s: test never done, STATUS %h", what, data));
+        break;
+      end
+    end
+    done_at = cycle;
+    $display("bist: %s, done seen %0d cycles after the start, STATUS %h", what, done_at - start, data);
+    if (data[6]) begin
+      if (done_at - start < BIST_CYCLES) begin
+        fail($sformatf("%s: test done %0d cycles after its start, expected %0d", what, done_at - start,
+                       BIST_CYCLES));
+      end
+      if (data[4] || data[5] || !data[7]) begin
+        fail($sformatf("%s: STATUS %h when done, expected passed, not busy and not refused", what, data));
+      end
+      expect_reg(REG_BIST_FAIL, 32'h7FF, 32'h0, {what, ": BIST_FAIL"});
+    end
+
+    // end of the flush and return to idle
+    wait_status(32'h2, 32'h0, FLUSH_END_LIMIT, {what, ": flush end"});
+    wait_status(32'h18, 32'h08, 4000, {what, ": tag words cleared after the test"});
+    wait_status(32'h1F, 32'h09, FLUSH_END_LIMIT, {what, ": idle after the test and the flush"});
+    while (u_dram.outstanding() != 0 && cycle - done_at < FLUSH_END_LIMIT) begin
+      @(posedge core_clk);
+    end
+    if (u_dram.outstanding() != 0) begin
+      fail($sformatf("%s: %0d AXI transfers still open", what, u_dram.outstanding()));
+    end
+    flush_test_watch = 0;
+    $display("bist: %s, %0d write bursts with tags %h, idle %0d cycles after the start", what,
+             u_dram.writes - writes_before, flush_test_tags, cycle - start);
+    reg_write(REG_STATUS, 32'h60);
+    expect_reg(REG_STATUS, 32'h70, 32'h0, {what, ": STATUS after clearing BIST done"});
+    write_ctrl(ctrl_shadow & ~32'h1);
+  endtask
+
   // The block is idle with the ingress closed while CONTEXT_BASE changes.
   task automatic move_table(input logic [31:0] value);
     logic [31:0] ctrl_value = ctrl_shadow;
@@ -1579,6 +1664,8 @@ module aswan_rohcd_tb;
           2: bist_refused_in_traffic();
           3: bist_with_records_queued();
           4: bist_second_start(int'(a32));
+          5: bist_with_flush(1, 0);
+          6: bist_with_flush(0, int'(a32));
           default: fail($sformatf("unknown BIST command %0d", a16));
         endcase
       end

@@ -34,6 +34,19 @@ resetphase-fails:
 queuecover:
 	tests/queuecover.sh
 
+# A flush during a memory test: a register bank that drops a start written with a flush,
+# and a cache that keeps its dirty-line count through the end of a test, must each fail
+# a check of the registers run.
+.PHONY: bist-flush-fails
+
+bist-flush-fails:
+	mkdir -p build
+	! tests/benchswap.sh -b build/bist-flush-fails -p +test=registers \
+	  -s rtl/aswan_regbank_core.sv=tests/cases/bist_flush_regbank.sv \
+	  -s rtl/aswan_context_cache.sv=tests/cases/bist_flush_cache.sv > build/bist-flush-fails.log 2>&1
+	grep -m 1 '^BENCH FAIL BIST start and flush in one write: test never done' build/bist-flush-fails.log
+	grep -m 1 '^BENCH FAIL flush 1000 cycles into a test: idle after the test and the flush' build/bist-flush-fails.log
+
 # PROTOCOL MODELS (outside CI)
 model:
 	$(MAKE) -C model model
@@ -91,7 +104,7 @@ CI_ODB = $(STITCHED_ODB)
 check:
 	$(MAKE) --no-print-directory -j 2 check-function check-flow
 
-check-function: mutants xcheck resetphase resetphase-fails queuecover
+check-function: mutants xcheck resetphase resetphase-fails queuecover bist-flush-fails
 
 check-flow: stitch
 	$(MAKE) --no-print-directory early EARLY_ODB=$(CI_ODB)

@@ -371,7 +371,13 @@ open.
      - The interface description forbids the case to software. A fix in
        the RTL would ignore a flush while ``STATUS[4]`` is high or a start
        is taken in the same write, which needs a change after RTL freeze.
-     - bench case with a flush during the test, open
+     - ``+test=registers``, with a flush in the same write as a start
+       from idle, early in a test and near its end. The test ends after
+       10,241 cycles and passes, the flush ends, the block returns to idle,
+       no write leaves the context table, and flows re-established with IR
+       packets decode correctly. ``make bist-flush-fails`` shows the case
+       failing on two faulty RTL copies. Run on the RTL, not yet on the
+       netlists.
    * - C9
      - ``repair_design`` in the routed ECO judges its fixes with its own
        straight-line wire estimate. A net that the router leads round an

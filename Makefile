@@ -2,7 +2,8 @@
 SIGNOFF_CONFIG := signoff/aswan_rohcd.toml
 NUM_CORES ?= 8
 
-.PHONY: all check check-function check-flow bench mutants model model-faults xcheck resetphase resetphase-fails queuecover ci signoff early
+.PHONY: all check check-function check-flow bench mutants model model-faults xcheck resetphase resetphase-fails \
+	queuecover queuecover-fails ci signoff early
 
 all: place
 
@@ -28,11 +29,23 @@ resetphase-fails:
 	grep -m 1 '^RESETPHASE FAIL run reset phase: ' build/resetphase-fails.log
 	grep '^RESETPHASE STRUCTURE FAIL' build/resetphase-fails.log
 
-# The bench sees only the ports, since it also runs on the netlists, so a bound
-# monitor counts the cycles in which the job queue and the release queue are
-# full in the random runs.
+# The bench sees only the ports, since it also runs on the netlists, so bound
+# monitors count the cycles in which the job queue and the release queue are
+# full in the random runs, and those in which hold rises for a third open
+# lookup alone, which must happen in section 0.
 queuecover:
 	tests/queuecover.sh
+
+# Section 0 of the random case with 8 idle input cycles before each packet
+# neither fills the job queue nor raises hold for a third lookup. These two
+# misses must be the only failures.
+queuecover-fails:
+	mkdir -p build
+	! tests/queuecover.sh -b build/queuecover-fails -r '+test=random_spaced +seed=1' > build/queuecover-fails.log 2>&1
+	grep '^QUEUECOVER FAIL +test=random_spaced +seed=1: the job queue was never full$$' build/queuecover-fails.log
+	grep '^QUEUECOVER FAIL +test=random_spaced +seed=1: hold never rose for a third lookup alone in section 0$$' \
+	  build/queuecover-fails.log
+	! grep '^QUEUECOVER FAIL' build/queuecover-fails.log | grep -v -e 'job queue was never full$$' -e 'in section 0$$'
 
 # PROTOCOL MODELS (outside CI)
 model:
@@ -58,7 +71,7 @@ OWN_CHECKS := antenna-gds utilization-check utilization-check-fails \
 	spares-check spares-check-fails decap-check decap-check-fails \
 	scan-check scan-check-fails scan-flush scan-flush-fails xcheck \
 	floorplan-check floorplan-check-fails current-density-fails views-readback-fails \
-	antenna-screen-cases resetphase resetphase-fails queuecover
+	antenna-screen-cases resetphase resetphase-fails queuecover queuecover-fails
 OWN_CHECK = if $(MAKE) --no-print-directory $(1) SCAN_CHECK_ODB=$(FINAL_ODB) FLOORPLAN_ODB=$(FINAL_ODB) \
 	  SPARES_CHECK_ODB=$(FINAL_ODB) DECAP_CHECK_ODB=$(FINAL_ODB) > build/own-$(1).log 2>&1; \
 	then echo "PASS $(1)" >> build/signoff-own.txt; \
@@ -91,7 +104,7 @@ CI_ODB = $(STITCHED_ODB)
 check:
 	$(MAKE) --no-print-directory -j 2 check-function check-flow
 
-check-function: mutants xcheck resetphase resetphase-fails queuecover
+check-function: mutants xcheck resetphase resetphase-fails queuecover queuecover-fails
 
 check-flow: stitch
 	$(MAKE) --no-print-directory early EARLY_ODB=$(CI_ODB)

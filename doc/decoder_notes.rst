@@ -145,8 +145,9 @@ back on one and on 24 flows with the output ready in half the cycles, and on
 fixed cycles: three lookups are open with two release entries free, and an
 IR-DYN waits in the job queue with two jobs of other flows behind it.
 Immediate assertions in the job queue and the release queue fail the run on
-a push while full, and ``make queuecover`` checks that both queues were
-full.
+a push while full. ``make queuecover`` checks that both queues were full
+and that hold rose in the first section for the third open lookup alone,
+which is the cycle that a count of two open lookups would miss.
 
 Open problems
 -------------

@@ -1235,8 +1235,8 @@ def case_bist():
     return case
 
 
-def case_random(seed):
-    case = Case("random", seed, base=0x12340000 & ~0x1F, omode=1)
+def case_random(seed, name="random", spacing=0):
+    case = Case(name, seed, base=0x12340000 & ~0x1F, omode=1)
     rng = case.rng
     case.cmd(CMD_SOURCE, 30)
     case.cmd(CMD_SINK, 80, 70)
@@ -1270,7 +1270,7 @@ def case_random(seed):
             case.cmd(CMD_M_HOLD, 0, rng.randint(50, 400))
     case.cmd(CMD_SYNC)
     case.cmd(CMD_COUNTERS, 0, CHECKED_EVENTS)
-    phase_release_queue(case)
+    phase_release_queue(case, spacing)
     case.final()
     return case
 
@@ -1289,7 +1289,7 @@ def job_mix_payload(case):
     return case.payload(case.rng.randint(0, 16))
 
 
-def phase_release_queue(case):
+def phase_release_queue(case, spacing=0):
     """One flow of profile 0x0001 sent back to back with IR and IR-DYN packets among its UO
     packets, with the output ready in half the cycles, then 24 flows in runs of one flow, and
     the 24 flows again with the output always ready. A lookup that waits for an earlier update
@@ -1297,7 +1297,7 @@ def phase_release_queue(case):
     rng = case.rng
     case.cmd(CMD_SYNC)
     case.cmd(CMD_SOURCE, 0)
-    phase_release_queue_directed(case)
+    phase_release_queue_directed(case, spacing)
     single = distinct_ids(rng, 1, avoid=list(case.ctx))
     many = distinct_ids(rng, 24, avoid=list(case.ctx) + single)
     for ctx_id in single + many:
@@ -1317,7 +1317,7 @@ def phase_release_queue(case):
         case.cmd(CMD_COUNTERS, 0, CHECKED_EVENTS)
 
 
-def phase_release_queue_directed(case):
+def phase_release_queue_directed(case, spacing=0):
     """Both queues of the decoder filled at fixed cycles, with the input never idle. Flows F, G
     and H of profile 0x0001 are cached on empty sets and the block is left idle. With
     m_axis_tready held low, F gets an IR-DYN and four UO packets. The first UO waits in the
@@ -1325,7 +1325,8 @@ def phase_release_queue_directed(case):
     the first one's update, so three lookups are open when hold is computed with two release
     entries free. With the output always ready, F then gets an IR-DYN and a UO, and a second
     IR-DYN of F is followed by UO packets of G and H. These two do not wait for its update,
-    so all three jobs wait in the job queue while the IR-DYN is parsed."""
+    so all three jobs wait in the job queue while the IR-DYN is parsed. Idle input cycles
+    before each packet (spacing) take the section off those cycles."""
     saved = case.rng
     # Own generator, so that the sections after this one stay as they were.
     case.rng = case.compressor.rng = random.Random(121)
@@ -1338,9 +1339,9 @@ def phase_release_queue_directed(case):
 
     def send(ctx_id, kind):
         if kind == "UO":
-            case.packet(ctx_id, payload=case.payload(4), prefer=("UO-0",), uo_only=True, ts_step=0)
+            case.packet(ctx_id, payload=case.payload(4), prefer=("UO-0",), uo_only=True, ts_step=0, gap=spacing)
         else:
-            case.packet(ctx_id, kind=kind, payload=case.payload(4))
+            case.packet(ctx_id, kind=kind, payload=case.payload(4), gap=spacing)
 
     # release queue
     first, second, third = flows
@@ -1536,6 +1537,8 @@ CASES = {
     "resets_axi": case_resets_axi,
     "bist": case_bist,
     "random": lambda: case_random(110),
+    # section 0 off its cycles, for make queuecover-fails
+    "random_spaced": lambda: case_random(110, "random_spaced", spacing=8),
 }
 
 

@@ -3,7 +3,7 @@ SIGNOFF_CONFIG := signoff/aswan_rohcd.toml
 NUM_CORES ?= 8
 
 .PHONY: all check check-function check-flow bench mutants model model-faults xcheck resetphase resetphase-fails \
-	queuecover queuecover-fails ci signoff early
+	queuecover queuecover-fails jobqueue-fails ci signoff early
 
 all: place
 
@@ -47,6 +47,16 @@ queuecover-fails:
 	  build/queuecover-fails.log
 	! grep '^QUEUECOVER FAIL' build/queuecover-fails.log | grep -v -e 'job queue was never full$$' -e 'in section 0$$'
 
+# A hold that lets lookups start while jobs wait pushes the third UO packet
+# behind an IR-DYN into the full job queue, and the queue's assertion must
+# stop the run.
+jobqueue-fails:
+	mkdir -p build
+	! tests/queuecover.sh -b build/jobqueue-fails -r '+test=jobs_behind_ir +seed=1' \
+	  -s rtl/aswan_decoder.sv=tests/cases/decoder_hold_ignores_jobs.sv > build/jobqueue-fails.log 2>&1
+	grep '%Error: aswan_job_queue.sv:[0-9]*: Assertion failed in aswan_rohcd_tb.dut.u_decoder.u_queue: job queue pushed while full$$' \
+	  build/jobqueue-fails.log
+
 # PROTOCOL MODELS (outside CI)
 model:
 	$(MAKE) -C model model
@@ -71,7 +81,7 @@ OWN_CHECKS := antenna-gds utilization-check utilization-check-fails \
 	spares-check spares-check-fails decap-check decap-check-fails \
 	scan-check scan-check-fails scan-flush scan-flush-fails xcheck \
 	floorplan-check floorplan-check-fails current-density-fails views-readback-fails \
-	antenna-screen-cases resetphase resetphase-fails queuecover queuecover-fails
+	antenna-screen-cases resetphase resetphase-fails queuecover queuecover-fails jobqueue-fails
 OWN_CHECK = if $(MAKE) --no-print-directory $(1) SCAN_CHECK_ODB=$(FINAL_ODB) FLOORPLAN_ODB=$(FINAL_ODB) \
 	  SPARES_CHECK_ODB=$(FINAL_ODB) DECAP_CHECK_ODB=$(FINAL_ODB) > build/own-$(1).log 2>&1; \
 	then echo "PASS $(1)" >> build/signoff-own.txt; \
@@ -104,7 +114,7 @@ CI_ODB = $(STITCHED_ODB)
 check:
 	$(MAKE) --no-print-directory -j 2 check-function check-flow
 
-check-function: mutants xcheck resetphase resetphase-fails queuecover queuecover-fails
+check-function: mutants xcheck resetphase resetphase-fails queuecover queuecover-fails jobqueue-fails
 
 check-flow: stitch
 	$(MAKE) --no-print-directory early EARLY_ODB=$(CI_ODB)

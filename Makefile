@@ -3,7 +3,7 @@ SIGNOFF_CONFIG := signoff/aswan_rohcd.toml
 NUM_CORES ?= 8
 
 .PHONY: all check check-function check-flow bench mutants model model-faults xcheck resetphase resetphase-fails \
-	queuecover queuecover-fails jobqueue-fails ci signoff early
+	resetphase-bridge-fails resetphase-ar-fails queuecover queuecover-fails jobqueue-fails ci signoff early
 
 all: place
 
@@ -28,6 +28,27 @@ resetphase-fails:
 	  -s rtl/aswan_reset_ctrl.sv=tests/cases/resetphase_async_run.sv > build/resetphase-fails.log 2>&1
 	grep -m 1 '^RESETPHASE FAIL run reset phase: ' build/resetphase-fails.log
 	grep '^RESETPHASE STRUCTURE FAIL' build/resetphase-fails.log
+
+# The bridge reset cleared asynchronously by the fabric reset, with register
+# writes not gated by it, must fail both as well.
+resetphase-bridge-fails:
+	mkdir -p build
+	! tests/resetphase.sh -b build/resetphase-bridge-fails \
+	  -s rtl/aswan_regbank_core.sv=tests/cases/resetphase_bridge_async.sv > build/resetphase-bridge-fails.log 2>&1
+	grep -m 1 '^RESETPHASE FAIL bridge reset phase: u_regbank_core.bridge_rst_n went to 0 ' build/resetphase-bridge-fails.log
+	grep '^RESETPHASE FAIL bridge reset phase: [0-9]* times$$' build/resetphase-bridge-fails.log
+	grep -m 1 '^ERROR: Assertion failed: selection is not empty: @fabric_async$$' build/resetphase-bridge-fails.log
+	grep '^RESETPHASE STRUCTURE FAIL' build/resetphase-bridge-fails.log
+
+# The AR port loading while the run reset is low must fail the simulation.
+# The structure check does not see it.
+resetphase-ar-fails:
+	mkdir -p build
+	! tests/resetphase.sh -b build/resetphase-ar-fails \
+	  -s rtl/aswan_mem_if.sv=tests/cases/resetphase_ar_ungated.sv > build/resetphase-ar-fails.log 2>&1
+	grep -m 1 '^RESETPHASE FAIL AXI load: ARVALID loaded at a core_clk edge with core_run_n low, 3 edges after core_rst_n fell at ' \
+	  build/resetphase-ar-fails.log
+	grep '^RESETPHASE FAIL AXI load: [0-9]* times$$' build/resetphase-ar-fails.log
 
 # The bench sees only the ports, since it also runs on the netlists, so bound
 # monitors count the cycles in which the job queue and the release queue are
@@ -81,7 +102,8 @@ OWN_CHECKS := antenna-gds utilization-check utilization-check-fails \
 	spares-check spares-check-fails decap-check decap-check-fails \
 	scan-check scan-check-fails scan-flush scan-flush-fails xcheck \
 	floorplan-check floorplan-check-fails current-density-fails views-readback-fails \
-	antenna-screen-cases resetphase resetphase-fails queuecover queuecover-fails jobqueue-fails
+	antenna-screen-cases resetphase resetphase-fails resetphase-bridge-fails resetphase-ar-fails \
+	queuecover queuecover-fails jobqueue-fails
 OWN_CHECK = if $(MAKE) --no-print-directory $(1) SCAN_CHECK_ODB=$(FINAL_ODB) FLOORPLAN_ODB=$(FINAL_ODB) \
 	  SPARES_CHECK_ODB=$(FINAL_ODB) DECAP_CHECK_ODB=$(FINAL_ODB) > build/own-$(1).log 2>&1; \
 	then echo "PASS $(1)" >> build/signoff-own.txt; \
@@ -114,7 +136,8 @@ CI_ODB = $(STITCHED_ODB)
 check:
 	$(MAKE) --no-print-directory -j 2 check-function check-flow
 
-check-function: mutants xcheck resetphase resetphase-fails queuecover queuecover-fails jobqueue-fails
+check-function: mutants xcheck resetphase resetphase-fails resetphase-bridge-fails resetphase-ar-fails \
+	queuecover queuecover-fails jobqueue-fails
 
 check-flow: stitch
 	$(MAKE) --no-print-directory early EARLY_ODB=$(CI_ODB)

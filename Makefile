@@ -68,12 +68,11 @@ queuecover-fails:
 	  build/queuecover-fails.log
 	! grep '^QUEUECOVER FAIL' build/queuecover-fails.log | grep -v -e 'job queue was never full$$' -e 'in section 0$$'
 
-# A hold that lets lookups start while jobs wait pushes the third UO packet
-# behind an IR-DYN into the full job queue, and the queue's assertion must
-# stop the run.
+# A hold that lets lookups start while jobs wait pushes a job into the full
+# job queue early in the workload run, and the queue's assertion must stop it.
 jobqueue-fails:
 	mkdir -p build
-	! tests/queuecover.sh -b build/jobqueue-fails -r '+test=jobs_behind_ir +seed=1' \
+	! tests/queuecover.sh -b build/jobqueue-fails -r '+test=workload' \
 	  -s rtl/aswan_decoder.sv=tests/cases/decoder_hold_ignores_jobs.sv > build/jobqueue-fails.log 2>&1
 	grep '%Error: aswan_job_queue.sv:[0-9]*: Assertion failed in aswan_rohcd_tb.dut.u_decoder.u_queue: job queue pushed while full$$' \
 	  build/jobqueue-fails.log

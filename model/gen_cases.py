@@ -1275,29 +1275,6 @@ def case_random(seed, name="random", spacing=0):
     return case
 
 
-def case_jobs_behind_ir():
-    """An IR-DYN followed by UO packets of three other flows with no idle input cycle, the four
-    flows cached on empty sets and the output always ready. The decoder holds the lookups
-    while the IR-DYN waits in the job queue. A hold that ignores the waiting jobs lets the
-    third UO packet be pushed into the full queue."""
-    case = Case("jobs_behind_ir", 121)
-    case.cmd(CMD_SOURCE, 0)
-    case.cmd(CMD_SINK, 100, 100)
-    flows = [id_in_set(41, cache_set) for cache_set in free_sets(case, 4)]
-    for ctx_id in flows:
-        case.new_flow(ctx_id, profile=1, rnd=0, csum=0, state=ref.ST_FC)
-        case.packet(ctx_id, payload=case.payload(4), uo_only=True)
-    case.cmd(CMD_SYNC)
-    case.cmd(CMD_DELAY, 0, 200)
-    case.packet(flows[0], kind="IRDYN", payload=case.payload(4))
-    for ctx_id in flows[1:]:
-        case.packet(ctx_id, payload=case.payload(4), prefer=("UO-0",), uo_only=True, ts_step=0)
-    case.cmd(CMD_SYNC)
-    case.cmd(CMD_COUNTERS, 0, CHECKED_EVENTS)
-    case.final()
-    return case
-
-
 # PHASES ADDED TO THE CASES
 def free_sets(case, count, avoid=()):
     used = {set_of(ctx_id) for ctx_id in list(case.ctx) + list(case.poisoned) + list(avoid)}
@@ -1562,8 +1539,6 @@ CASES = {
     "random": lambda: case_random(110),
     # section 0 off its cycles, for make queuecover-fails
     "random_spaced": lambda: case_random(110, "random_spaced", spacing=8),
-    # a fourth job behind the IR-DYN, for make jobqueue-fails
-    "jobs_behind_ir": case_jobs_behind_ir,
 }
 
 

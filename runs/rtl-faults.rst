@@ -202,33 +202,98 @@ bench's own check fails next in section 0 for seeds 1 to 4, with ``BENCH
 FAIL packet 903 of ID 10512: octet 29 is 66, expected e6``.
 
 The bench sees only the ports, so ``make queuecover`` (``tests/queuecover.sh``)
-runs the random runs of design.json with a monitor bound into the job queue
-and the release queue. On the real RTL the job queue is full once in each
+runs the random runs of design.json with monitors bound into the job queue,
+the release queue and the decoder. On the real RTL the job queue is full once in each
 run, for 6 cycles in section 0 (first at 192294.5 ns with seed 1, 191219.5
 ns with seed 2, and 191977.9 ns and 192261.2 ns with seeds 3 and 4 in the
 copy). Its assertion held in those cycles, since no job came while it was
 full. With the random case before section 0 the job queue was never full in
 either run, and the check fails.
 
+The decoder's monitor lists each cycle in which hold rises only because a
+third lookup is open, with one release entry too few. In that cycle a count
+of two open lookups lets one more lookup start, as in fault 1. The check
+fails a run in which no such cycle falls in section 0. On the real RTL each
+run has one there, 362 cycles after the section starts with seed 1 and 341
+with seed 2, and 256 and 263 more in sections 1 to 3.
+
+Seen-to-fail checks in make
+---------------------------
+
+Four targets run a faulty input from tests/cases and need its own failing
+lines. They are part of ``make check-function`` and of the own checks of
+``make signoff``. We ran each target alone at 2 threads (``make -j 2``, on
+two cores) in a worktree of the branch:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 34 36 10
+
+   * - target
+     - faulty input
+     - lines it needs
+     - time
+   * - ``queuecover-fails``
+     - random case with 8 idle input cycles before each packet of section 0
+       (``random_spaced``, seed 1)
+     - ``the job queue was never full`` and ``hold never rose for a third
+       lookup alone in section 0``, with no other failure
+     - 62 s
+   * - ``jobqueue-fails``
+     - decoder without the hold term for jobs waiting in the job queue,
+       workload run
+     - ``[27398000] %Error: aswan_job_queue.sv:60: Assertion failed in
+       aswan_rohcd_tb.dut.u_decoder.u_queue: job queue pushed while full``
+     - 54 s
+   * - ``resetphase-bridge-fails``
+     - fault 6, bridge half: the bridge reset from ``aswan_reset_sync``
+       cleared by the fabric reset, register writes not gated by it
+     - ``RESETPHASE FAIL bridge reset phase: 203 times``, the structure
+       check's ``selection is not empty: @fabric_async`` and ``RESETPHASE
+       STRUCTURE FAIL``
+     - 43 s
+   * - ``resetphase-ar-fails``
+     - fault 6, AXI port: the AR load not gated by ``running``
+     - ``RESETPHASE FAIL AXI load: ARVALID loaded at a core_clk edge with
+       core_run_n low, 3 edges after core_rst_n fell`` (52 times)
+     - 38 s
+
+On the real RTL ``make queuecover`` (62 s), ``make resetphase`` (42 s) and
+``make resetphase-fails`` (39 s) pass in the same worktree, and so do the
+bench's 12 runs (``signoff run`` with ``--only lock,design,bench`` at 2
+threads).
+
+We also ran the following once outside make:
+
+- Section 0 with 1, 2 or 4 idle input cycles before each packet still filled
+  the job queue and raised hold for the third lookup. With 8 it did neither.
+  The unchanged section 0 moved behind section 3 still filled the job queue
+  once with seed 1, so that case does not fail the check.
+- The bench's 12 runs on each faulty copy, in the queue cover's build of the
+  bench. Without the hold term for waiting jobs, workload, crc_feedback and
+  resets_traffic stop at the job queue's assertion (27398 ns, 159142 ns and
+  43733 ns) and the other nine runs pass. On the real RTL those three runs
+  pass with the job queue never full. The bridge half and the AR load gate
+  of fault 6 each pass all 12 runs.
+
 What this leaves open:
 
-- The release-queue half of section 0 rests on the RTL's exact cycle timing.
-  No check shows that the real RTL still reaches three open lookups with two
-  free entries, so a change of that timing could move the section off the
-  sequence and leave fault 1 caught only by the seeded sections 1 to 3.
-  ``make queuecover`` covers the job-queue half only.
+- The hold count shows that section 0 still reaches the cycle that fault 1
+  needs. That the faulty copy then overflows the release queue in section 0
+  was seen only in the runs of seeds 1 to 4 above, outside make.
 - Fault 1 is caught in the sign-off's bench by the RTL's own assertion. The
   runs in which the bench's own checks catch it were made outside the
   sign-off.
-- No fault was planted that pushes into a full job queue, so its assertion
-  is shown to hold while the queue is full, not to fire.
+- The random runs pass on the decoder without the hold term for waiting
+  jobs, since section 0 sends only two jobs behind its IR-DYN. Only the
+  workload, crc_feedback and resets_traffic runs catch that fault.
 - Fault 4 stops crc_feedback in section 1, so its section with every UO
   format is not reached on that copy.
-- Fault 6: only the reset controller is swapped by ``make
-  resetphase-fails``. The bridge half of the mend, undone separately, fails
-  ``tests/resetphase.sh`` (``bridge reset phase: 203 times`` and the
-  structure check), and the AXI port's half fails it as listed above, but
-  neither is repeated by a standing check. The AR load gate alone is caught
-  by the reset-phase run only, not by the bench.
+- Fault 6: the bridge half and the AR load gate are each caught by the
+  reset-phase run only, not by the bench. The other half of the AXI port's
+  mend (``running`` as a two-flop copy) has no reset-phase target of its own.
+  It fails resets_axi in the bench.
 - Faults 2 and 3 end their runs by the bench's 60,000-cycle watchdog after
   the first wrong packet.
+- The four targets each build the bench or the reset-phase run again, about
+  3.3 minutes in series at 2 threads.

@@ -25,7 +25,7 @@ resetphase:
 resetphase-fails:
 	mkdir -p build
 	! tests/resetphase.sh -b build/resetphase-fails \
-	  -s rtl/aswan_reset_ctrl.sv=tests/cases/resetphase_async_run.sv > build/resetphase-fails.log 2>&1
+	  -s rtl/aswan_reset_ctrl.sv=tests/cases/resetphase_async_run.patch > build/resetphase-fails.log 2>&1
 	grep -m 1 '^RESETPHASE FAIL run reset phase: ' build/resetphase-fails.log
 	grep '^RESETPHASE STRUCTURE FAIL' build/resetphase-fails.log
 
@@ -34,7 +34,7 @@ resetphase-fails:
 resetphase-bridge-fails:
 	mkdir -p build
 	! tests/resetphase.sh -b build/resetphase-bridge-fails \
-	  -s rtl/aswan_regbank_core.sv=tests/cases/resetphase_bridge_async.sv > build/resetphase-bridge-fails.log 2>&1
+	  -s rtl/aswan_regbank_core.sv=tests/cases/resetphase_bridge_async.patch > build/resetphase-bridge-fails.log 2>&1
 	grep -m 1 '^RESETPHASE FAIL bridge reset phase: u_regbank_core.bridge_rst_n went to 0 ' build/resetphase-bridge-fails.log
 	grep '^RESETPHASE FAIL bridge reset phase: [0-9]* times$$' build/resetphase-bridge-fails.log
 	grep -m 1 '^ERROR: Assertion failed: selection is not empty: @fabric_async$$' build/resetphase-bridge-fails.log
@@ -45,7 +45,7 @@ resetphase-bridge-fails:
 resetphase-ar-fails:
 	mkdir -p build
 	! tests/resetphase.sh -b build/resetphase-ar-fails \
-	  -s rtl/aswan_mem_if.sv=tests/cases/resetphase_ar_ungated.sv > build/resetphase-ar-fails.log 2>&1
+	  -s rtl/aswan_mem_if.sv=tests/cases/resetphase_ar_ungated.patch > build/resetphase-ar-fails.log 2>&1
 	grep -m 1 '^RESETPHASE FAIL AXI load: ARVALID loaded at a core_clk edge with core_run_n low, 3 edges after core_rst_n fell at ' \
 	  build/resetphase-ar-fails.log
 	grep '^RESETPHASE FAIL AXI load: [0-9]* times$$' build/resetphase-ar-fails.log
@@ -73,7 +73,7 @@ queuecover-fails:
 jobqueue-fails:
 	mkdir -p build
 	! tests/queuecover.sh -b build/jobqueue-fails -r '+test=workload' \
-	  -s rtl/aswan_decoder.sv=tests/cases/decoder_hold_ignores_jobs.sv > build/jobqueue-fails.log 2>&1
+	  -s rtl/aswan_decoder.sv=tests/cases/decoder_hold_ignores_jobs.patch > build/jobqueue-fails.log 2>&1
 	grep '%Error: aswan_job_queue.sv:[0-9]*: Assertion failed in aswan_rohcd_tb.dut.u_decoder.u_queue: job queue pushed while full$$' \
 	  build/jobqueue-fails.log
 
@@ -83,8 +83,8 @@ jobqueue-fails:
 bist-flush-fails:
 	mkdir -p build
 	! tests/benchswap.sh -b build/bist-flush-fails -p +test=registers \
-	  -s rtl/aswan_regbank_core.sv=tests/cases/bist_flush_regbank.sv \
-	  -s rtl/aswan_context_cache.sv=tests/cases/bist_flush_cache.sv > build/bist-flush-fails.log 2>&1
+	  -s rtl/aswan_regbank_core.sv=tests/cases/bist_flush_regbank.patch \
+	  -s rtl/aswan_context_cache.sv=tests/cases/bist_flush_cache.patch > build/bist-flush-fails.log 2>&1
 	grep -m 1 '^BENCH FAIL BIST start and flush in one write: test never done' build/bist-flush-fails.log
 	grep -m 1 '^BENCH FAIL flush 1000 cycles into a test: idle after the test and the flush' build/bist-flush-fails.log
 

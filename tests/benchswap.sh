@@ -1,6 +1,6 @@
 #!/bin/bash
 # One run of the top-level bench (Verilator) with RTL files of design.json replaced by copies.
-# Usage: tests/benchswap.sh -b build folder [-s rtl/file.sv=replacement.sv]... [-p plusargs] [project root].
+# Usage: tests/benchswap.sh -b build folder [-s rtl/file.sv=replacement.sv or .patch]... [-p plusargs] [project root].
 # Prints the run's BENCH lines and exits non-zero unless the run ends with BENCH PASS.
 set -euo pipefail
 
@@ -42,16 +42,8 @@ mapfile -t bench < <(python3 -c 'import json, sys; print("\n".join(json.load(ope
 [ "${#rtl[@]}" -gt 0 ] && [ "${#bench[@]}" -gt 0 ] || { echo "benchswap: no files in design.json" >&2; exit 1; }
 rtl=("${rtl[@]/#/$root/}")
 bench=("${bench[@]/#/$root/}")
-for swap in "${swaps[@]}"; do
-  found=0
-  for index in "${!rtl[@]}"; do
-    if [ "${rtl[$index]}" = "$root/${swap%%=*}" ]; then
-      rtl[$index]="$root/${swap#*=}"
-      found=1
-    fi
-  done
-  [ "$found" -eq 1 ] || { echo "benchswap: ${swap%%=*} is not in design.json" >&2; exit 1; }
-done
+source "$root/tests/rtl_swap.sh"
+swap_rtl benchswap "$build" ${swaps[@]+"${swaps[@]}"}
 for file in "${models[@]}" "${rtl[@]}" "${bench[@]}"; do
   [ -f "$file" ] || { echo "benchswap: missing $file" >&2; exit 1; }
 done

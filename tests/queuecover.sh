@@ -1,6 +1,6 @@
 #!/bin/bash
 # The bench's random runs with monitors bound into the decoder, its job queue and the release queue.
-# Usage: tests/queuecover.sh [-b build folder] [-r plusargs]... [-s rtl/file.sv=replacement.sv]... [project root].
+# Usage: tests/queuecover.sh [-b build folder] [-r plusargs]... [-s rtl/file.sv=replacement.sv or .patch]... [project root].
 # Each run must pass, fill both queues and, in section 0, raise hold for a third open lookup alone. -r
 # replaces the random runs of design.json. Exits non-zero if a run fails or misses one of the three, or on a missing tool or file.
 set -euo pipefail
@@ -41,16 +41,8 @@ mapfile -t bench < <(python3 -c 'import json, sys; print("\n".join(json.load(ope
   "$root/design.json")
 [ "${#rtl[@]}" -gt 0 ] && [ "${#bench[@]}" -gt 0 ] || { echo "queuecover: no RTL or bench files in design.json" >&2; exit 1; }
 rtl=("${rtl[@]/#/$root/}")
-for swap in "${swaps[@]}"; do
-  found=0
-  for index in "${!rtl[@]}"; do
-    if [ "${rtl[$index]}" = "$root/${swap%%=*}" ]; then
-      rtl[$index]="$root/${swap#*=}"
-      found=1
-    fi
-  done
-  [ "$found" -eq 1 ] || { echo "queuecover: ${swap%%=*} is not in design.json" >&2; exit 1; }
-done
+source "$root/tests/rtl_swap.sh"
+swap_rtl queuecover "$build" ${swaps[@]+"${swaps[@]}"}
 if [ "${#runs[@]}" -eq 0 ]; then
   mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(p for p in json.load(open(sys.argv[1]))["bench"]["plusargs"] if "test=random" in p))' \
     "$root/design.json")

@@ -1,6 +1,6 @@
 #!/bin/bash
 # Core and fabric resets at random phases of core_clk (Verilator), and the reset structure of the RTL (Yosys).
-# Usage: tests/resetphase.sh [-b build folder] [-s rtl/file.sv=replacement.sv]... [project root].
+# Usage: tests/resetphase.sh [-b build folder] [-s rtl/file.sv=replacement.sv or .patch]... [project root].
 # Exits non-zero on any failure, a missing tool or a missing file.
 set -euo pipefail
 
@@ -29,16 +29,8 @@ mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(
   "$root/design.json")
 [ "${#rtl[@]}" -gt 0 ] || { echo "resetphase: no RTL files in design.json" >&2; exit 1; }
 rtl=("${rtl[@]/#/$root/}")
-for swap in "${swaps[@]}"; do
-  found=0
-  for index in "${!rtl[@]}"; do
-    if [ "${rtl[$index]}" = "$root/${swap%%=*}" ]; then
-      rtl[$index]="$root/${swap#*=}"
-      found=1
-    fi
-  done
-  [ "$found" -eq 1 ] || { echo "resetphase: ${swap%%=*} is not in design.json" >&2; exit 1; }
-done
+source "$root/tests/rtl_swap.sh"
+swap_rtl resetphase "$build" ${swaps[@]+"${swaps[@]}"}
 
 models=(
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"

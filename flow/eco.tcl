@@ -3,7 +3,6 @@ source flow/decap_cells.tcl
 
 open_stage $::env(FLOW_INPUT)
 set ::clock_tree_built 1
-read_constraints flow/constraints/func.sdc
 set_layer_parasitics
 set_routing_layers -signal Metal2-Metal5
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
@@ -20,6 +19,12 @@ set block [ord::get_db_block]
 foreach {corner scale} $rc_scale {
   read_spef -corner $corner $::env(FLOW_SPEF)_$corner.spef
 }
+
+# The constraints follow the parasitics, because the port budgets take
+# their reference register from the clock arrivals at read time. Read
+# first, they picked a register 0.3 ns late, and input setup read that much
+# short while input hold went unseen.
+read_constraints flow/constraints/func.sdc
 
 # Cells that the repair adds or resizes are legalized with every other cell
 # locked, so that only they move and the other wires stay valid.
@@ -450,6 +455,9 @@ unset_dont_use $repair_barred
 # scan_en is left free for hold, so that shift paths are repaired too, and
 # the scan inputs get the hold check that shift mode gives them (the same
 # zero minimum delay). The closure run missed it on 12 scan_in paths.
+# The constraints are read again first, since the clock buffers added above
+# move the arrivals that the port budgets are taken from.
+read_constraints flow/constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
 unset_path_exceptions -hold -from [get_ports scan_in*]
 repair_timing -hold -hold_margin 0.05

@@ -2,7 +2,6 @@ source flow/common.tcl
 
 open_stage $::env(FLOW_INPUT)
 set ::clock_tree_built 1
-read_constraints flow/constraints/func.sdc
 set reports $::env(FLOW_BUILD)/reports
 
 # EXTRACTION AT THE SIGN-OFF'S CORNERS
@@ -22,4 +21,5 @@ foreach {corner scale} [list slow [dict get $rc_scale slow] typ 1.0 fast [dict g
 foreach {corner scale} $rc_scale {
   read_spef -corner $corner $::env(FLOW_OUTPUT)_$corner.spef
 }
+read_constraints flow/constraints/func.sdc
 write_slack_report $reports/[file tail $::env(FLOW_OUTPUT)]_timing.txt

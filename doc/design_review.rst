@@ -376,8 +376,8 @@ open.
        10,241 cycles and passes, the flush ends, the block returns to idle,
        no write leaves the context table, and flows re-established with IR
        packets decode correctly. ``make bist-flush-fails`` shows the case
-       failing on two faulty RTL copies. Run on the RTL and once on a
-       synthesized netlist, not yet in the sign-off's gate-level runs.
+       failing on two faulty RTL copies. It passed on the RTL and in the
+       sign-off's gate-level runs of release 1.7.
    * - C9
      - ``repair_design`` in the routed ECO judges its fixes with its own
        straight-line wire estimate. A net that the router leads round an

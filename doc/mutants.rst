@@ -27,7 +27,9 @@ the new test, 19 is caught and mutant 29 joins the survivors. Mutant 29 was
 proved equivalent in the earlier run, and its proof ended without a verdict in
 the later one, so the check counted it as a survivor. The release 1.6
 sign-off (commit 381091c, 12 threads) proved 29 equivalent again and left
-0, 16, 103 and 105.
+0, 16, 103 and 105. The release 1.7 sign-off (commit e3e003a, 12 threads)
+left 0, 16, 29, 103 and 105: its proof of 29 stopped after 17 s of PDR with
+no verdict, as in the check of ``bdc50d0``.
 
 .. list-table::
    :header-rows: 1

@@ -245,6 +245,16 @@ tree, and area is the standard-cell area after the stage.
      - 0
      - 0 markers with fill; strict antenna deck 0 over 220
      - 1,641,740 (sign-off)
+   * - release-1.7
+     - as release-1.6; every ECO round rebuilt at 82c7f6c (constraints
+       read after the parasitics)
+     - ECO rounds to views; SIGNOFF PASS at e3e003a
+     - +0.019 (sign-off)
+     - 0
+     - +0.041 (fast, sign-off)
+     - 0
+     - 0 markers with fill; strict antenna deck 0 over 220
+     - 1,641,303 (sign-off)
    * - path-classes
      - as release-1.6
      - timing of the fourth round's database by path class
@@ -262,4 +272,5 @@ both. Records: :doc:`first-synthesis`, :doc:`placement-16`,
 :doc:`routed-signoff`, :doc:`rtl-check`, :doc:`closure-preroute`, :doc:`fill`,
 :doc:`closure-routed`, :doc:`eco-round3`, :doc:`release-1.1`,
 :doc:`final-stage-fixes`, :doc:`release-1.2`, :doc:`eco-capture-trial`, :doc:`release-1.3`, :doc:`release-1.4`,
-:doc:`rtl-faults`, :doc:`release-1.5`, :doc:`release-1.6`, :doc:`path-classes`.
+:doc:`rtl-faults`, :doc:`release-1.5`, :doc:`release-1.6`, :doc:`path-classes`,
+:doc:`release-1.7`.

@@ -221,7 +221,9 @@ Seen-to-fail checks in make
 ---------------------------
 
 Four targets run a faulty input from tests/cases and need its own failing
-lines. They are part of ``make check-function`` and of the own checks of
+lines. A faulty RTL file is kept as a patch and applied to a copy in the
+build folder, so a patch that no longer applies to the RTL stops the
+target. They are part of ``make check-function`` and of the own checks of
 ``make signoff``. We ran each target alone at 2 threads (``make -j 2``, on
 two cores) in a worktree of the branch:
 

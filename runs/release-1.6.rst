@@ -153,7 +153,7 @@ It passed::
      - +0.042 (``u_ingress`` into packet-data SRAM 7)
    * - port skew, slow (ns)
      - 0.976
-     - 0.403
+     - 0.403 (``shift``, 1.5 allowed; ``func`` reads 0.261 against 0.5)
    * - cell area (um2)
      - 1,646,610
      - 1,641,740

@@ -154,8 +154,9 @@ What is left
 
 Every stage now reads the parasitics before it times against the
 constraints. Two report scripts that are no stage, ``flow/clock_report.tcl``
-and ``flow/calibrate_rc.tcl``, still read the constraints first, so any
-input-path figure of theirs carries the same 0.3 ns. The
+and ``flow/calibrate_rc.tcl``, still read the constraints first. They report
+clock latency and wire capacitance, which the reference register does not
+change, and no path slack. The
 stamps of the flow name the RTL files by absolute path, so a clone at
 another path rebuilds from synthesis. This run kept release 1.6's path for
 that reason.

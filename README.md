@@ -97,10 +97,8 @@ runs/rtl-faults.rst, doc/mutants.rst and doc/design_review.rst:
 - The bench case of design review C8 has seen a flush write test
   background only early in a test, never across the end of a test and the
   tag clear, and it does not require any flow to be overwritten.
-- Two report scripts (`flow/clock_report.tcl`, `flow/calibrate_rc.tcl`)
-  still read the constraints before the parasitics. The flow's stamps name
-  the RTL by absolute path, so a clone at another path rebuilds from
-  synthesis.
+- The flow's synthesis stamp names the RTL by absolute path, so a clone
+  at another path rebuilds from synthesis.
 
 ## Hand-off views
 

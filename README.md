@@ -48,9 +48,8 @@ with its seen-to-fail case. The fault tests' seen-to-fail targets
 `resetphase-ar-fails`, `bist-flush-fails`) run faulty RTL kept as patches
 in tests/cases and applied to a copy. RTL freeze is declared at commit
 38abc11, and the outline is frozen at 2744.16 x 1829.52 um. CI passed in a
-clean clone with an empty HOME on 9d02cf0 (31 minutes at 3 threads,
-beside the release run); its flow part reaches scan stitching, and the
-commits after it change the ECO stages, which CI does not reach, and
+clean clone with an empty HOME on 4a05cfc (28 minutes at 8 threads); its
+flow part reaches scan stitching, and the commits after it change only
 documents.
 
 | target | limit | measured | run |

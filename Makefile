@@ -108,14 +108,14 @@ early: $(EARLY_ODB)
 # checks beside it. The current-density check reads the command's IR run, so
 # it comes last. Every check runs even when one before it fails; the target
 # fails at the end if any did, and build/signoff-own.txt lists each result.
-OWN_CHECKS := antenna-gds utilization-check utilization-check-fails \
+OWN_CHECKS := antenna-gds hard-diodes-check hard-diodes-check-fails utilization-check utilization-check-fails \
 	spares-check spares-check-fails decap-check decap-check-fails \
 	scan-check scan-check-fails scan-flush scan-flush-fails xcheck \
 	floorplan-check floorplan-check-fails current-density-fails views-readback-fails \
 	antenna-screen-cases resetphase resetphase-fails resetphase-bridge-fails resetphase-ar-fails \
 	queuecover queuecover-fails jobqueue-fails bist-flush-fails
 OWN_CHECK = if $(MAKE) --no-print-directory $(1) SCAN_CHECK_ODB=$(FINAL_ODB) FLOORPLAN_ODB=$(FINAL_ODB) \
-	  SPARES_CHECK_ODB=$(FINAL_ODB) DECAP_CHECK_ODB=$(FINAL_ODB) > build/own-$(1).log 2>&1; \
+	  SPARES_CHECK_ODB=$(FINAL_ODB) DECAP_CHECK_ODB=$(FINAL_ODB) HARD_DIODES_ODB=$(FINAL_ODB) > build/own-$(1).log 2>&1; \
 	then echo "PASS $(1)" >> build/signoff-own.txt; \
 	else echo "FAIL $(1)" >> build/signoff-own.txt; status=1; fi
 
@@ -152,7 +152,7 @@ check-function: mutants xcheck resetphase resetphase-fails resetphase-bridge-fai
 check-flow: stitch
 	$(MAKE) --no-print-directory early EARLY_ODB=$(CI_ODB)
 	$(MAKE) --no-print-directory floorplan-check floorplan-check-fails FLOORPLAN_ODB=$(CI_ODB)
-	$(MAKE) --no-print-directory scan-check antenna-screen-cases
+	$(MAKE) --no-print-directory scan-check antenna-screen-cases hard-diodes-check-fails
 
 ci:
 	.ci/run

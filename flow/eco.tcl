@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/decap_cells.tcl
+source flow/hard_diodes.tcl
 
 open_stage $::env(FLOW_INPUT)
 set ::clock_tree_built 1
@@ -464,6 +465,9 @@ repair_timing -hold -hold_margin 0.05
 set_false_path -hold -from [get_ports scan_in*]
 set_case_analysis 0 [get_ports scan_en]
 
+# A buffer that the repair put on a hard pin's net can leave the pin with
+# no diode nearby (flow/hard_diodes.tcl).
+puts "ECO: hard-pin diodes: [hard_diode_counts [add_hard_diodes ${round_name}_hard_diode 70]]"
 legalize_new_cells $cells_before
 # Decap goes back into every gap before the fill cells, under its own name,
 # so that the fill step places no decap.

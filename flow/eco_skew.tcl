@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/decap_cells.tcl
+source flow/hard_diodes.tcl
 
 open_stage $::env(FLOW_INPUT)
 set ::clock_tree_built 1
@@ -185,6 +186,9 @@ repair_timing -hold -hold_margin 0.05
 set_false_path -hold -from [get_ports scan_in*]
 set_case_analysis 0 [get_ports scan_en]
 
+# A buffer that the repair put on a hard pin's net can leave the pin with
+# no diode nearby (flow/hard_diodes.tcl).
+puts "ECO: hard-pin diodes: [hard_diode_counts [add_hard_diodes skew_hard_diode 70]]"
 legalize_new_cells $cells_before
 puts "Decap cells: [place_decap_cells DECAP_SKEW_]"
 filler_placement -prefix FILLER_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -126,3 +126,25 @@ antenna-gds: $(FINAL_GDS) $(ANTENNA_DIR)/strict.drc
 	  -rd report=$(abspath $(ANTENNA_DIR)/antenna.lyrdb) -rd log=$(abspath $(ANTENNA_DIR)/antenna.log) \
 	  -rd threads=$(KLAYOUT_THREADS) > /dev/null
 	$(PYTHON_EXE) scripts/read_markers.py $(ANTENNA_DIR)/antenna.lyrdb --ratio-above 220
+
+# DIODES AT THE HARD PINS
+# Every SRAM input, input port, and cell input on the nets of either must
+# have an antenna diode beside it (flow/diodes.tcl).
+HARD_DIODES_ODB ?= $(FINAL_ODB)
+HARD_DIODES_BAD_ODB ?= $(STITCHED_ODB)
+
+.PHONY: hard-diodes-check hard-diodes-check-fails
+
+hard-diodes-check: $(HARD_DIODES_ODB)
+	python3 scripts/check_hard_diodes.py $<
+
+# The check must reject the stitched database, which is from before the
+# diodes, in each of its four classes.
+hard-diodes-check-fails: $(HARD_DIODES_BAD_ODB)
+	mkdir -p $(FLOW_BUILD)/reports
+	! python3 scripts/check_hard_diodes.py $< > $(FLOW_BUILD)/reports/hard_diodes_bad.txt
+	cat $(FLOW_BUILD)/reports/hard_diodes_bad.txt
+	grep -q '^FAIL SRAM inputs: [0-9]* of [0-9]* without a diode' $(FLOW_BUILD)/reports/hard_diodes_bad.txt
+	grep -q '^FAIL cells on SRAM input nets: [0-9]* of [0-9]* without a diode' $(FLOW_BUILD)/reports/hard_diodes_bad.txt
+	grep -q '^FAIL input ports: [0-9]* of [0-9]* without a diode' $(FLOW_BUILD)/reports/hard_diodes_bad.txt
+	grep -q "^FAIL cells on input ports' nets: [0-9]* of [0-9]* without a diode" $(FLOW_BUILD)/reports/hard_diodes_bad.txt

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/hard_diodes.tcl
 
 open_stage $::env(FLOW_INPUT)
 set ::clock_tree_built 1
@@ -38,6 +39,9 @@ estimate_parasitics -global_routing
 # signal 11 in the global router's net callback.
 repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_passes 10 -skip_last_gasp
 global_route -start_incremental
+# A buffer that the repair put on a hard pin's net can leave the pin with
+# no diode nearby (flow/hard_diodes.tcl).
+puts "Hard-pin diodes: [hard_diode_counts [add_hard_diodes groute_hard_diode 70]]"
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/7_2_groute_congestion_timing.rpt
 

@@ -1,5 +1,6 @@
 # CLOCK TREES AND ROUTING
 CTS_ODB := $(FLOW_BUILD)/7_1_cts.odb
+DIODES_ODB := $(FLOW_BUILD)/7_1_diodes.odb
 GROUTE_ODB := $(FLOW_BUILD)/7_2_groute.odb
 DECAP_ODB ?= $(FLOW_BUILD)/7_3_decap.odb
 ROUTED_ODB := $(FLOW_BUILD)/8_1_routed.odb
@@ -9,18 +10,24 @@ ECO3_ODB := $(FLOW_BUILD)/8_4_eco.odb
 SKEW_ODB := $(FLOW_BUILD)/8_5_skew.odb
 ECO4_ODB := $(FLOW_BUILD)/8_6_eco.odb
 
-.PHONY: cts groute droute eco clock-report calibrate-rc path-classes
+.PHONY: cts diodes groute droute eco clock-report calibrate-rc path-classes
 
 $(eval $(call stamp,cts,flow/cts.tcl $(FLOW_COMMON)))
-$(eval $(call stamp,groute,flow/global_route.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,diodes,flow/diodes.tcl flow/hard_diodes.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,groute,flow/global_route.tcl flow/hard_diodes.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,droute,flow/detail_route.tcl $(FLOW_COMMON)))
-$(eval $(call stamp,eco,flow/eco.tcl flow/antenna_sram_screen.py flow/extract.tcl flow/decap_cells.tcl $(FLOW_COMMON)))
-$(eval $(call stamp,skew,flow/eco_skew.tcl flow/eco_trees.tcl flow/eco.tcl flow/extract.tcl flow/decap_cells.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,eco,flow/eco.tcl flow/hard_diodes.tcl flow/antenna_sram_screen.py flow/extract.tcl flow/decap_cells.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,skew,flow/eco_skew.tcl flow/eco_trees.tcl flow/eco.tcl flow/hard_diodes.tcl flow/extract.tcl flow/decap_cells.tcl $(FLOW_COMMON)))
 
 $(CTS_ODB): $(FLOW_BUILD)/6_2_stitched.odb $(FLOW_BUILD)/stamps/cts.sha
 	$(call OPENROAD_STAGE,flow/cts.tcl,$<,$@)
 
-$(GROUTE_ODB): $(CTS_ODB) $(FLOW_BUILD)/stamps/groute.sha
+# Antenna diodes beside the SRAM inputs and the input ports, before routing
+# (see flow/diodes.tcl).
+$(DIODES_ODB): $(CTS_ODB) $(FLOW_BUILD)/stamps/diodes.sha
+	$(call OPENROAD_STAGE,flow/diodes.tcl,$<,$@)
+
+$(GROUTE_ODB): $(DIODES_ODB) $(FLOW_BUILD)/stamps/groute.sha
 	$(call OPENROAD_STAGE,flow/global_route.tcl,$<,$@)
 
 $(ROUTED_ODB): $(DECAP_ODB) $(FLOW_BUILD)/stamps/droute.sha
@@ -68,6 +75,7 @@ $(ECO4_ODB): $(SKEW_ODB) $(FLOW_BUILD)/stamps/eco.sha
 	$(call OPENROAD_STAGE,flow/extract.tcl,$@,$(FLOW_BUILD)/8_6_eco_rc)
 
 cts: $(CTS_ODB)
+diodes: $(DIODES_ODB)
 groute: $(GROUTE_ODB)
 droute: $(ROUTED_ODB)
 eco: $(ECO4_ODB)

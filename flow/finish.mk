@@ -128,8 +128,9 @@ antenna-gds: $(FINAL_GDS) $(ANTENNA_DIR)/strict.drc
 	$(PYTHON_EXE) scripts/read_markers.py $(ANTENNA_DIR)/antenna.lyrdb --ratio-above 220
 
 # DIODES AT THE HARD PINS
-# Every SRAM input, input port, and cell input on the nets of either must
-# have an antenna diode beside it (flow/diodes.tcl).
+# Every SRAM input, input port, cell input on the nets of either, and cell
+# input that an SRAM output drives must have an antenna diode beside it
+# (flow/hard_diodes.tcl).
 HARD_DIODES_ODB ?= $(FINAL_ODB)
 HARD_DIODES_BAD_ODB ?= $(STITCHED_ODB)
 
@@ -139,12 +140,13 @@ hard-diodes-check: $(HARD_DIODES_ODB)
 	python3 scripts/check_hard_diodes.py $<
 
 # The check must reject the stitched database, which is from before the
-# diodes, in each of its four classes.
+# diodes, in each of its five classes.
 hard-diodes-check-fails: $(HARD_DIODES_BAD_ODB)
 	mkdir -p $(FLOW_BUILD)/reports
 	! python3 scripts/check_hard_diodes.py $< > $(FLOW_BUILD)/reports/hard_diodes_bad.txt
 	cat $(FLOW_BUILD)/reports/hard_diodes_bad.txt
 	grep -q '^FAIL SRAM inputs: [0-9]* of [0-9]* without a diode' $(FLOW_BUILD)/reports/hard_diodes_bad.txt
 	grep -q '^FAIL cells on SRAM input nets: [0-9]* of [0-9]* without a diode' $(FLOW_BUILD)/reports/hard_diodes_bad.txt
+	grep -q '^FAIL cells that SRAM outputs drive: [0-9]* of [0-9]* without a diode' $(FLOW_BUILD)/reports/hard_diodes_bad.txt
 	grep -q '^FAIL input ports: [0-9]* of [0-9]* without a diode' $(FLOW_BUILD)/reports/hard_diodes_bad.txt
 	grep -q "^FAIL cells on input ports' nets: [0-9]* of [0-9]* without a diode" $(FLOW_BUILD)/reports/hard_diodes_bad.txt

@@ -6,6 +6,9 @@
 # which no check of the block sees. These hard pins get antenna diodes:
 # - each SRAM input pin with a net, and each standard-cell input on such a
 #   net;
+# - each standard-cell input that an SRAM output drives: the macro's driver
+#   joins its pin only through the macro's own metal, and that metal counts
+#   in the ratio of the gate;
 # - each input port (clocks included), and each standard-cell input on the
 #   port's net, which is the input buffer or the root of a tree.
 # A diode beside each gate keeps it protected wherever the router joins the
@@ -33,27 +36,37 @@ proc hard_cell_inputs {net} {
 }
 
 # The hard pins, each as {terminal kind net}, kind one of sram, sramload,
-# port and load.
+# sramout, port and load.
 proc hard_pins {} {
   set block [ord::get_db_block]
   set pins {}
   set sram_nets {}
+  set driven_nets {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$iterm getIoType] ne "INPUT" || [$iterm getSigType] in {POWER GROUND}} {
+      if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
         continue
       }
-      lappend pins [list $iterm sram $net]
-      dict set sram_nets [$net getName] $net
+      if {[$iterm getIoType] eq "INPUT"} {
+        lappend pins [list $iterm sram $net]
+        dict set sram_nets [$net getName] $net
+      } elseif {[$iterm getIoType] eq "OUTPUT"} {
+        dict set driven_nets [$net getName] $net
+      }
     }
   }
   foreach net [dict values $sram_nets] {
     foreach iterm [hard_cell_inputs $net] {
       lappend pins [list $iterm sramload $net]
+    }
+  }
+  foreach net [dict values $driven_nets] {
+    foreach iterm [hard_cell_inputs $net] {
+      lappend pins [list $iterm sramout $net]
     }
   }
   foreach bterm [$block getBTerms] {
@@ -153,10 +166,10 @@ proc add_hard_diodes {prefix reach} {
 }
 
 proc hard_diode_counts {added} {
-  set counts {sram 0 sramload 0 port 0 load 0}
+  set counts {sram 0 sramload 0 sramout 0 port 0 load 0}
   foreach entry $added {
     dict incr counts [lindex $entry 2]
   }
-  return [format "%d at SRAM inputs, %d at the cells on their nets, %d at input ports, %d at the cells on the ports' nets" \
+  return [format "%d at SRAM inputs, %d at the cells on their nets, %d at the cells that SRAM outputs drive, %d at input ports, %d at the cells on the ports' nets" \
     {*}[dict values $counts]]
 }

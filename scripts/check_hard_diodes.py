@@ -4,7 +4,8 @@
 Usage: check_hard_diodes.py DATABASE.odb
 
 Each SRAM input pin with a net, each standard-cell input on such a net,
-each input port with a net, and each standard-cell input on an input
+each standard-cell input that an SRAM output drives, each input port with
+a net, and each standard-cell input on an input
 port's net must have an antenna diode
 (sg13g2_antennanp) on the same net whose centre lies within DISTANCE um of
 the pin's centre, measured along x plus along y. The SRAM pins lie behind the
@@ -75,25 +76,30 @@ def main(path):
     block = db.getChip().getBlock()
     dbu = block.getDbUnitsPerMicron()
 
-    sram, sram_loads, ports, loads = [], [], [], []
-    sram_nets = {}
+    sram, sram_loads, sram_driven, ports, loads = [], [], [], [], []
+    sram_nets, driven_nets = {}, {}
     for inst in block.getInsts():
         if not inst.getMaster().isBlock():
             continue
         for iterm in inst.getITerms():
             net = iterm.getNet()
-            if net is None or iterm.getIoType() != "INPUT" or iterm.getSigType() in ("POWER", "GROUND"):
+            if net is None or iterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            if iterm.getIoType() == "OUTPUT":
+                driven_nets[net.getName()] = net
+            if iterm.getIoType() != "INPUT":
                 continue
             label = f"{inst.getName()}/{iterm.getMTerm().getName()}"
             sram.append((label, net, centre(iterm.getBBox())))
             sram_nets[net.getName()] = net
-    for name, net in sorted(sram_nets.items()):
-        for iterm in net.getITerms():
-            master = iterm.getInst().getMaster()
-            if not iterm.isInputSignal() or master.isBlock() or master.getName() == DIODE:
-                continue
-            label = f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()} on {name}"
-            sram_loads.append((label, net, centre(iterm.getBBox())))
+    for nets, loads_of in ((sram_nets, sram_loads), (driven_nets, sram_driven)):
+        for name, net in sorted(nets.items()):
+            for iterm in net.getITerms():
+                master = iterm.getInst().getMaster()
+                if not iterm.isInputSignal() or master.isBlock() or master.getName() == DIODE:
+                    continue
+                label = f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()} on {name}"
+                loads_of.append((label, net, centre(iterm.getBBox())))
     for bterm in block.getBTerms():
         net = bterm.getNet()
         if net is None or bterm.getIoType() != "INPUT":
@@ -109,6 +115,7 @@ def main(path):
     results = [
         judge("SRAM inputs", sram, dbu),
         judge("cells on SRAM input nets", sram_loads, dbu),
+        judge("cells that SRAM outputs drive", sram_driven, dbu),
         judge("input ports", ports, dbu),
         judge("cells on input ports' nets", loads, dbu),
     ]

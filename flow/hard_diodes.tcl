@@ -6,9 +6,10 @@
 # which no check of the block sees. These hard pins get antenna diodes:
 # - each SRAM input pin with a net, and each standard-cell input on such a
 #   net;
-# - each standard-cell input that an SRAM output drives: the macro's driver
-#   joins its pin only through the macro's own metal, and that metal counts
-#   in the ratio of the gate;
+# - each standard-cell input that an SRAM output drives: the SRAM LEFs put
+#   the driver's diffusion on Metal2, the pin's layer, so a gate whose route
+#   reaches the pin only through a higher metal has its lower pieces
+#   unprotected, with the macro's own Metal2 in the ratio from that layer;
 # - each input port (clocks included), and each standard-cell input on the
 #   port's net, which is the input buffer or the root of a tree.
 # A diode beside each gate keeps it protected wherever the router joins the

@@ -34,6 +34,7 @@ def main():
     database.load(args.report)
     failed = 0
     passed = 0
+    standing = []
     for category in database.each_category():
         name = category.name()
         for item in database.each_item_per_category(category.rdb_id()):
@@ -43,12 +44,16 @@ def main():
                 ratio = tagged[METAL_RATIO[metal.group(1)]]
                 if ratio <= args.ratio_above:
                     passed += 1
+                    place = next((value.to_s() for value in item.each_value() if value.is_polygon() or value.is_box()), "")
+                    standing.append(f"INFO stands: {name} ratio {ratio:.1f} {place[:120]}")
                     continue
                 lines = [f"ratio {ratio:.1f} above {args.ratio_above:.0f}"]
             place = next((value.to_s() for value in item.each_value() if value.is_polygon() or value.is_box()), "")
             print(f"FAIL {name}: {'; '.join(line.strip() for line in lines)} {place[:120]}")
             failed += 1
 
+    for line in standing:
+        print(line)
     if passed:
         print(f"INFO {passed} metal antenna markers at or below a ratio of {args.ratio_above:.0f}")
     print(f"{'FAIL' if failed else 'PASS'} {args.report}: {failed} markers")

@@ -153,19 +153,20 @@ cover of the random runs (also seen to fail on spaced input), the job
 queue's assertion seen firing on a faulty decoder, and the flush during a
 memory test seen to fail on two faulty copies, and the flow through
 placement, spares and scan stitching with the sign-off's early checks, the
-floorplan checker (also seen to fail on a moved pin and macro) and the scan
-chain checker on the stitched database.
+floorplan checker (also seen to fail on a moved pin and macro), the scan
+chain checker on the stitched database, and the hard-pin diode check seen
+to fail on that database, which is from before the diodes.
 
 `make signoff` builds the block from synthesis to the filled GDS and the
 hand-off views, then runs `signoff run signoff/aswan_rohcd.toml` with the
-project's own checks beside it (the strict antenna deck on the GDS,
-utilization, spares, decap, scan chains and scan flush, the four-state run,
+project's own checks beside it (the strict antenna deck on the GDS, the
+antenna diodes beside the hard pins, utilization, spares, decap, scan chains and scan flush, the four-state run,
 floorplan, reset phase, queue cover, the fault tests' targets) and the
 current-density check after the sign-off's IR run, each with its
 seen-to-fail case; `build/signoff-own.txt` lists their results.
 `make signoff SIGNOFF_ARGS=--record` also writes the run's figures to
 runs/signoff.csv. Stages can be built one at a time: `make place`, `stitch`,
-`cts`, `groute`, `decap`, `droute`, `eco` (three routed ECO rounds, the
+`cts`, `diodes` (antenna diodes beside the hard pins, `flow/diodes.tcl`), `groute`, `decap`, `droute`, `eco` (three routed ECO rounds, the
 later capture of `flow/eco_skew.tcl` and a fourth, electrical round),
 `gds`, `views`. At 8 to 12 threads the stages from synthesis to the filled
 GDS and views took about 4 hours 30 minutes in the release 1.5 run, most

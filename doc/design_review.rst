@@ -547,3 +547,29 @@ open.
        setup misses, hold +0.038 ns; runs release-1.4: 4, 20 and 1
        buffers, sign-off setup +0.145 ns (worst an SRAM read into a
        collar register), hold +0.033 ns
+   * - C19
+     - An antenna ratio measured on the release 1.7 GDS with the metal and
+       gates inside the SRAM macros read 220 on Metal4 against the
+       technology LEF's limit of 200 at ``A_BIST_ADDR[0]`` of
+       ``u_desc_sram`` (net ``u_desc_sram/net47865``). ``check_antennas``
+       sees neither the macros' own metal (up to 41% of the limit by the
+       SRAM LEFs) nor their gates, the flow's SRAM screen judged Metal2
+       alone, and the own strict antenna deck let the net stand under its
+       allowance of 220, so every check of the block passed it. A diode
+       placed by a screen of one routed block leaves the next route's
+       faults on other nets.
+     - high
+     - A stage before global routing puts an antenna diode beside every
+       hard pin: each SRAM input, each standard-cell input on an SRAM input
+       net or driven by an SRAM output, each input port and each
+       standard-cell input on an input port's net (``flow/diodes.tcl``,
+       ``flow/hard_diodes.tcl``). The global route stage, the ECO rounds
+       and the later capture give a diode to each hard pin that their
+       buffers leave without one within 70 um.
+     - runs release-1.8: 4,728 diodes in the diode stage and 251 more in
+       the repair stages; ``make hard-diodes-check`` passes all five
+       classes on the final database and ``make hard-diodes-check-fails``
+       fails all five on the stitched one; the strict antenna deck,
+       which reads the GDS with the SRAMs' layout, marks no SRAM pin's or
+       port's net; two gates of ordinary nets stand at 201.0 and 201.3
+       against 200 (open, README)

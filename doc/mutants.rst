@@ -29,7 +29,9 @@ the later one, so the check counted it as a survivor. The release 1.6
 sign-off (commit 381091c, 12 threads) proved 29 equivalent again and left
 0, 16, 103 and 105. The release 1.7 sign-off (commit e3e003a, 12 threads)
 left 0, 16, 29, 103 and 105: its proof of 29 stopped after 17 s of PDR with
-no verdict, as in the check of ``bdc50d0``.
+no verdict, as in the check of ``bdc50d0``. The release 1.8 sign-off
+(commit 3497997, 12 threads) proved 29 equivalent and left 0, 16, 103 and
+105 (28 of 30 and 18 of 20 caught).
 
 .. list-table::
    :header-rows: 1

@@ -264,6 +264,17 @@ tree, and area is the standard-cell area after the stage.
      - not run
      - not run
      - not run
+   * - release-1.8
+     - as release-1.5; antenna diodes beside every hard pin from 0832d1f
+       (diode stage after the clock trees); empty build folder
+     - whole flow; SIGNOFF PASS at 3497997
+     - +0.109 (sign-off)
+     - 0
+     - +0.043 (fast, sign-off)
+     - 0
+     - 0 markers with fill; strict antenna deck 0 over 220, 18 at 201.0
+       and 201.3 on two gates
+     - 1,666,499 (sign-off)
 
 Slack after the clock tree is at both corners; hold there is the worst of
 both. Records: :doc:`first-synthesis`, :doc:`placement-16`,
@@ -273,4 +284,4 @@ both. Records: :doc:`first-synthesis`, :doc:`placement-16`,
 :doc:`closure-routed`, :doc:`eco-round3`, :doc:`release-1.1`,
 :doc:`final-stage-fixes`, :doc:`release-1.2`, :doc:`eco-capture-trial`, :doc:`release-1.3`, :doc:`release-1.4`,
 :doc:`rtl-faults`, :doc:`release-1.5`, :doc:`release-1.6`, :doc:`path-classes`,
-:doc:`release-1.7`.
+:doc:`release-1.7`, :doc:`release-1.8`.

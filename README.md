@@ -13,7 +13,7 @@ memory BIST. The block has eleven SRAM macros.
 ![Routed block: Metal2 to Metal5 and TopMetal1, fill left out](doc/images/routed.png)
 
 The picture is the merged GDS of the routed block before fill, from the
-release 1.7 run (runs/release-1.7.rst), drawn by `scripts/routed_picture.py`.
+release 1.8 run (runs/release-1.8.rst), drawn by `scripts/routed_picture.py`.
 The vertical lines are the 4 um TopMetal1 straps, the SRAMs show as the
 regular blocks of their Metal4 pins and Metal5 grid, and the signal routing
 on Metal2 and Metal3 fills the cell area between them. The keep-out is the
@@ -21,26 +21,26 @@ empty square at the southwest corner.
 
 ## Status
 
-The block is **signed off** as **release 1.7** (runs/release-1.7.rst).
-`make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` at commit e3e003a, on
-the build folder of the release runs, gave:
+The block is **signed off** as **release 1.8** (runs/release-1.8.rst).
+`make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` at commit 3497997, on
+the build folder of the release run, gave:
 
     SIGNOFF PASS aswan_rohcd: 29 passed; not applicable: frozen, rebuilt,
     levels, faults, record
 
-Release 1.7 is release 1.6 with every ECO round built again. The rounds
-and the stage timing now read the parasitics before the constraints, so
-they time input paths against the right port-budget reference register
-and their hold repair sees input hold. `make gds views NUM_CORES=12` at
-82c7f6c, on a copy of release 1.6's build folder, rebuilt the four ECO
-rounds, the later-capture stage, the final database, the GDS and the
-views; every stage before them is release 1.6's. Release 1.6 itself is
-release 1.5, a whole run from synthesis with an empty build folder at
-0a7f1e0 (the RTL with the ten fault mends of runs/rtl-faults.rst), with
-its later-capture stage and everything after it rebuilt at eda44b7
-(runs/release-1.5.rst, runs/release-1.6.rst). Between 82c7f6c and
-e3e003a only the bench, the own checks and documents changed. No earlier
-ECO script or patch fell out of use, so none is parked.
+Release 1.8 is a whole run from synthesis with an empty build folder, with
+an antenna diode beside every hard pin: each SRAM input, each
+standard-cell input on an SRAM input net or driven by an SRAM output, each
+input port and each standard-cell input on an input port's net
+(`flow/diodes.tcl`, `flow/hard_diodes.tcl`). The diode stage runs after
+the clock trees and before global routing, and the global route stage, the
+ECO rounds and the later capture give a diode to each hard pin that their
+buffers leave without one. `make cts NUM_CORES=12` at 1639829 built
+synthesis to the clock trees, and `make gds views NUM_CORES=12` at 0832d1f
+the diode stage and everything after it; no input of the earlier stages
+differs between the two commits, and between 0832d1f and 3497997 only the
+own strict antenna check's report and documents changed. The RTL is that
+of release 1.5 (0a7f1e0, with the ten fault mends of runs/rtl-faults.rst).
 
 Every own check passes in `build/signoff-own.txt` of the same run, each
 with its seen-to-fail case. The fault tests' seen-to-fail targets
@@ -54,36 +54,49 @@ documents.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| hit throughput | at most 8.0 cycles per packet | 8 | release 1.7 sign-off, goals |
-| hit latency | at most 14 cycles | 10 | release 1.7 sign-off, goals |
-| bench runs | all pass | 16 of 16 items | release 1.7 sign-off |
-| mutants | 85% of 30, 70% of 20 | pass (2 of 2 items; survivors 0, 16, 29, 103, 105) | release 1.7 sign-off, doc/mutants.rst |
-| coverage | 90% lines and branches | pass (3 of 3 items) | release 1.7 sign-off |
-| RTL against the final netlist | sign-off | pass (7 of 7 items) | release 1.7 sign-off |
-| equivalence, structure, gate-level bench | sign-off | pass (6, 7 and 24 items) | release 1.7 sign-off |
-| crossings | sign-off | pass (11 of 11 items) | release 1.7 sign-off |
-| cells | planned size 79,593 cells, the frozen RTL's synthesized count (the 32,000 estimate missed, doc/specification.rst) | 79,456 synthesized, 77,126 entering placement, 91,933 after placement, 100,350 placed in the final database | release 1.5 run, utilization check; release 1.7 sign-off |
-| utilization | 53% starting, within 1 point | 52.86% starting, 59.22% after placement | release 1.5 run, utilization check |
-| die area | at most 5,021,000 um2 | 5,020,500 um2 | release 1.7 sign-off, goals |
-| placement | legal | pass (3 of 3 items) | release 1.7 sign-off |
-| detailed route | no violation | 0 after the route and each ECO stage; routing check pass (6 of 6 items) | release 1.5 and 1.7 runs, release 1.7 sign-off |
-| antennas | none | sign-off: pass (1 of 1 item); strict deck: 0 markers over 220 (56 at or below 220 stand, which the own strict antenna check lets stand up to 220) | release 1.7 sign-off and own check |
-| setup, slow | 0 ns | +0.019 ns (func and mbist), `m_axi_rvalid` into `u_mem_if` `r_data[0][38]` | release 1.7 sign-off |
-| hold | 0 ns | +0.041 ns at fast | release 1.7 sign-off |
-| port registers' clock | within 0.5 ns of the mean (1.5 ns in shift) | 0.258 ns (func and mbist), 0.402 ns (shift) | release 1.7 sign-off, clocks |
-| signal edges and loads | Liberty limits | pass, 28 of 28 items | release 1.7 sign-off |
-| static IR drop | 1.6% at the workload (2% at 1.25 times) | 1.18% VDD (14.2 mV), 1.03% VSS (12.4 mV), sources on the TopMetal1 feed pads | release 1.7 sign-off |
-| power, workload | recorded | 124.26 mW | release 1.7 sign-off |
-| grid current density | under 70% of the LEF's DC limits | 64.1% on Metal1, every layer and cut under 70%; own check passes | release 1.7 sign-off's IR output, own check |
-| decap | every row gap that can take one | none missing, no decap among the fill cells | release 1.7 run, own check |
-| DRC with fill | no marker | pass (3 of 3 items, 0 markers) | release 1.7 sign-off |
-| LVS | clean | pass (13 of 13 items) | release 1.7 sign-off |
+| hit throughput | at most 8.0 cycles per packet | 8 | release 1.8 sign-off, goals |
+| hit latency | at most 14 cycles | 10 | release 1.8 sign-off, goals |
+| bench runs | all pass | 16 of 16 items | release 1.8 sign-off |
+| mutants | 85% of 30, 70% of 20 | pass (2 of 2 items; 93.3% and 90%; survivors 0, 16, 103, 105; 29 proved equivalent) | release 1.8 sign-off, doc/mutants.rst |
+| coverage | 90% lines and branches | pass (3 of 3 items; 99.5% lines, 99.2% branches) | release 1.8 sign-off |
+| RTL against the final netlist | sign-off | pass (7 of 7 items) | release 1.8 sign-off |
+| equivalence, structure, gate-level bench | sign-off | pass (6, 7 and 24 items) | release 1.8 sign-off |
+| crossings | sign-off | pass (11 of 11 items) | release 1.8 sign-off |
+| cells | planned size 79,593 cells, the frozen RTL's synthesized count (the 32,000 estimate missed, doc/specification.rst) | 79,456 synthesized, 77,126 entering placement, 91,933 after placement, 105,435 placed in the final database (4,979 of them hard-pin diodes) | release 1.8 run, utilization check; release 1.8 sign-off |
+| utilization | 53% starting, within 1 point | 52.86% starting, 59.22% after placement | release 1.8 run, utilization check |
+| die area | at most 5,021,000 um2 | 5,020,500 um2 | release 1.8 sign-off, goals |
+| placement | legal | pass (3 of 3 items) | release 1.8 sign-off |
+| detailed route | no violation | 0 after the route and each ECO stage; routing check pass (6 of 6 items) | release 1.8 run and sign-off |
+| antennas | none; the LEF's cumulative ratio of 200, of which the own strict deck check lets up to 220 stand | sign-off: pass (1 of 1 item); strict deck: 0 markers over 220, and 18 markers at 201.0 and 201.3, over 200, on two gates of ordinary nets (open items) | release 1.8 sign-off and own check |
+| antenna diodes at the hard pins | a diode on the net within 80 um of each SRAM input, cell input on an SRAM input net or driven by an SRAM output, input port and cell input on an input port's net | pass: 2,734 SRAM inputs within 69.7 um, 330 and 997 cells within 64.3 and 63.2 um, 285 ports within 46.7 um, 275 cells on their nets within 27.8 um | release 1.8 sign-off, own check `hard-diodes-check` |
+| setup, slow | 0 ns | +0.109 ns (func and mbist), `u_decoder/u_queue/head[0]` into `u_ir_parser/changed` | release 1.8 sign-off |
+| hold | 0 ns | +0.043 ns at fast, `pb_write_cell[4]` into the address of packet-data SRAM 7 | release 1.8 sign-off |
+| port registers' clock | within 0.5 ns of the mean (1.5 ns in shift) | 0.222 ns (func and mbist), 0.410 ns (shift) | release 1.8 sign-off, clocks |
+| signal edges and loads | Liberty limits | pass, 28 of 28 items | release 1.8 sign-off |
+| static IR drop | 1.6% at the workload (2% at 1.25 times) | 1.18% VDD (14.2 mV), 1.03% VSS (12.4 mV), sources on the TopMetal1 feed pads | release 1.8 sign-off |
+| power, workload | recorded | 124.37 mW | release 1.8 sign-off |
+| grid current density | under 70% of the LEF's DC limits | 67.9% on Metal1, every layer and cut under 70%; own check passes | release 1.8 sign-off's IR output, own check |
+| decap | every row gap that can take one | none missing, no decap among the fill cells | release 1.8 run, own check |
+| DRC with fill | no marker | pass (3 of 3 items, 0 markers) | release 1.8 sign-off |
+| LVS | clean | pass (13 of 13 items) | release 1.8 sign-off |
 
 `make path-classes` gives the slack of each class of path on the last
 routed database (runs/path-classes.rst, design review C5).
 
-Open items, each with its cause in runs/release-1.7.rst,
+Open items, each with its cause in runs/release-1.8.rst,
 runs/rtl-faults.rst, doc/mutants.rst and doc/design_review.rst:
+
+- The strict antenna deck marks two gates over the LEF's cumulative ratio
+  of 200: a gate of `u_decoder/u_queue/_10641_` (a `mux2_1`, at 1215,
+  1216 um) at 201.3 and a gate of the scan flop
+  `u_release/skid_data[63]` (at 2316, 924 um) at 201.0, each judged on
+  Metal3 and marked again on every layer above (18 markers). Neither net
+  reaches a hard pin; the flow's `check_antennas` and the sign-off's
+  antenna check pass both, and the own check lets them stand under its
+  allowance of 220. They are the deck's only markers; the deck reads the
+  GDS with the SRAMs' layout merged in, so it counts the macros' own metal
+  and gates. A diode beside each by an ECO on the routed database is not
+  done.
 
 - Mutants that survive the bench are argued in doc/mutants.rst as
   behaviour that the ports do not show. Mutant 29 is proved equivalent in
@@ -116,7 +129,7 @@ to use them.
 | `reports/timing_*` | setup and hold by mode and corner, worst paths, summary | |
 | `reports/ir_*`, `reports/current_density.txt` | IR drop per net, worst points, current density by layer (`make views-ir` after the sign-off) | |
 
-In the release 1.2 to 1.7 runs every read-back passed (`build/views/reports/readback_*.log`).
+In the release 1.2 to 1.8 runs every read-back passed (`build/views/reports/readback_*.log`).
 
 ## Layout of the repository
 
@@ -166,13 +179,14 @@ current-density check after the sign-off's IR run, each with its
 seen-to-fail case; `build/signoff-own.txt` lists their results.
 `make signoff SIGNOFF_ARGS=--record` also writes the run's figures to
 runs/signoff.csv. Stages can be built one at a time: `make place`, `stitch`,
-`cts`, `diodes` (antenna diodes beside the hard pins, `flow/diodes.tcl`), `groute`, `decap`, `droute`, `eco` (three routed ECO rounds, the
-later capture of `flow/eco_skew.tcl` and a fourth, electrical round),
-`gds`, `views`. At 8 to 12 threads the stages from synthesis to the filled
-GDS and views took about 4 hours 30 minutes in the release 1.5 run, most
-of it in the ECO rounds and the later capture; from the first ECO round to
-the views took 2 hours 40 minutes in the release 1.7 run, and `make
-signoff` took 75 minutes there, most of it in the kit's DRC deck.
+`cts`, `diodes` (antenna diodes beside the hard pins, `flow/diodes.tcl`),
+`groute`, `decap`, `droute`, `eco` (three routed ECO rounds, the later
+capture of `flow/eco_skew.tcl` and a fourth, electrical round), `gds`,
+`views`. At 12 threads the stages from synthesis to the filled GDS and
+views took 3 hours in the release 1.8 run (4 hours 30 minutes in the
+release 1.5 run), most of it in the detailed route, the
+ECO rounds and the later capture, and `make signoff` took 57 minutes
+there, most of it in the kit's DRC deck.
 The sign-off needs the machine's memory to itself: its own process reached
 14.6 GB and its DRC decks run side by side, and in the release 1.3 run an
 8 GB OpenROAD session beside it on a 48 GB machine got it stopped by the

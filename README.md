@@ -48,9 +48,9 @@ with its seen-to-fail case. The fault tests' seen-to-fail targets
 `resetphase-ar-fails`, `bist-flush-fails`) run faulty RTL kept as patches
 in tests/cases and applied to a copy. RTL freeze is declared at commit
 38abc11, and the outline is frozen at 2744.16 x 1829.52 um. CI passed in a
-clean clone with an empty HOME on 4a05cfc (28 minutes at 8 threads); its
-flow part reaches scan stitching, and the commits after it change only
-documents.
+clean clone with an empty HOME on 6c4dd77 (19 minutes at 8 threads); its
+flow part reaches scan stitching and the hard-pin diode check's
+seen-to-fail case, and the commits after it change only documents.
 
 | target | limit | measured | run |
 |---|---|---|---|
